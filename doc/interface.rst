@@ -37,8 +37,10 @@ expert buffer is ``expert * CAPACITY + rank``.
 Ports of ``edp_slice``
 ----------------------
 
-Every port but the ring and the resets belongs to ``clk``. Inputs are sampled
-and outputs change on the rising edge.
+Every port belongs to ``clk`` except the ring ports and ``scan_ring_in`` and
+``scan_ring_out``, which belong to ``ring_clk``, the two resets, and
+``scan_en`` and ``test_mode``, which are static in each mode. Inputs are
+sampled and outputs change on the rising edge.
 
 =================  ====  ====  ============================================
 Port               Dir   Bits  Function
@@ -149,9 +151,9 @@ A run of dropped keys costs no write cycles as long as the kept queue is not
 empty. The ranker tells the tiles when an expert is full, and the tiles then
 skip that expert's remaining keys at four per cycle. The kept queue of 80 keys
 covers 320 cycles of writes, which is more than the longest such skip (256
-cycles for 1,024 keys) plus the signal's round trip. A batch that keeps fewer
-than 576 keys is gathered faster than the next can be sorted, so the write
-rate then follows the sort rate.
+cycles for 1,024 keys) plus the signal's round trip. A batch that keeps
+fewer than ``(7 * 1024 / W + 512) / 4`` keys (576 at W = 4) is gathered faster
+than the next can be sorted, so the write rate then follows the sort rate.
 
 Register ring
 -------------
@@ -228,9 +230,11 @@ TILE_STATUS is sampled from the clk domain like STATUS.
 Clock ratio
 ~~~~~~~~~~~
 
-``ring_clk`` must be at most a quarter of the ``clk`` frequency in normal
-operation, because CONTROL crosses into the clk domain with its descriptor
-held beside a toggle for one ``ring_clk`` cycle.
+In normal operation ``ring_clk`` must lie between 1/20 and 1/4 of the ``clk``
+frequency (56 to 281 MHz at 1.125 GHz). CONTROL crosses into the clk domain
+with its descriptor held beside a toggle for one ``ring_clk`` cycle, which
+needs at least four clk cycles. STATUS crosses the other way held for 64 clk
+cycles, which must cover the three ``ring_clk`` cycles of its capture.
 
 Resets
 ------
@@ -300,8 +304,8 @@ Ports of ``edp_tile``
 
 A tile sorts the keys of lanes 4t to 4t+3 of each beat and drains them, in
 key order, to the spine. All of its ports are on the edge that faces the
-spine. Every input and output is registered at the pin, except ``scan_en``,
-``test_mode`` and the scan chain ends. Keys inside the tile and on
+spine. Every input and output is registered at the pin, except the clocks,
+``scan_en``, ``test_mode``, the scan chain ends and the tied ``ring_node``. Keys inside the tile and on
 ``sort_key`` are in the internal form, with the priority inverted.
 
 ================  ====  ====  ==============================================

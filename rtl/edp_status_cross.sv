@@ -27,7 +27,7 @@ module edp_status_cross #(
     end
   end
 
-  // The held word stays still for 64 clk cycles, which is at least 16 ring_clk cycles.
+  // Hold the word for 64 clk cycles, which is over five ring_clk cycles at 100 MHz, so the three-cycle capture sees it settled.
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= '0;

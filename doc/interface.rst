@@ -195,7 +195,7 @@ Reg   Name        Bits  Reset    Function
                                  a multiple of 16 and clamped to 16 to 4,096
 2     CONTROL     1:0   0        Write only, reads 0. Bit 0 START pushes a
                                  descriptor. Bit 1 CLEAR clears START_LOST
-3     STATUS      15:0  0        Read only, see below
+3     STATUS      15:0  0x0004   Read only, see below
 ====  ==========  ====  =======  ===========================================
 
 ====  ============  ========================================================
@@ -203,7 +203,7 @@ Bits  Field         Meaning
 ====  ============  ========================================================
 2:0   FREE          Free entries of the descriptor queue, 0 to 4
 3     START_LOST    Sticky. A START found the queue full and was ignored
-4     BUSY          A batch has been started and not fully written
+4     BUSY          A START has been taken whose batch is not fully written
 7:5   Reserved      0
 15:8  DONE_COUNT    Batches fully written, modulo 256
 ====  ============  ========================================================
@@ -213,6 +213,7 @@ the end of its batch. A START that finds all four entries taken is ignored and
 sets START_LOST. A CONTROL write with both bits set clears START_LOST first and
 then starts. STATUS is sampled from the clk domain at least once every 64 clk
 cycles, so a START shows in FREE about 100 ns after its frame is served.
+Clamping and rounding act on the DATA field as written, bits 15:0.
 
 Tile registers (NODE 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,8 +222,10 @@ Tile registers (NODE 1 to 4)
 Reg   Name         Bits  Reset  Function
 ====  ===========  ====  =====  ============================================
 0     TILE_STATUS  15:0  0      Read only. Bit 0 SORTING, bit 1 DRAINING,
-                                bit 2 BATCH_READY, bits 15:8 the number of
-                                batches sorted, modulo 256
+                                bit 2 BATCH_READY (the tile's
+                                ``key_batch_ready``), bits 7:3 zero,
+                                bits 15:8 the number of batches
+                                sorted, modulo 256
 ====  ===========  ====  =====  ============================================
 
 TILE_STATUS is sampled from the clk domain like STATUS.
@@ -249,7 +252,9 @@ Reset of the clk domain
 While ``rst_n`` is low, and for 64 clk cycles after it rises, ``key_ready``,
 ``act_req_valid``, ``exp_wr_valid`` and ``count_valid`` are low, and
 ``act_rsp_valid`` is ignored. The reset discards every batch in flight and
-every queued descriptor. The ring registers keep their values.
+every queued descriptor. CAPACITY and BATCH_SIZE keep their values. The
+clk-domain fields of STATUS return to their reset values: FREE to 4, and
+START_LOST, BUSY and DONE_COUNT to 0.
 
 A beat that answers a request from before the reset is never written. The
 64-cycle guard is longer than the 34-cycle round trip of a request, so every
@@ -367,7 +372,10 @@ batch parity starts at 0 after reset and flips after each end transfer. While
 ``sort_skip_valid`` is high and ``sort_skip_batch`` equals the parity of the
 batch being drained, the tile may leave out any key of expert
 ``sort_skip_expert``. The spine raises it only once that expert has CAPACITY
-keys kept, so every such key would be dropped.
+keys kept, so every such key would be dropped. The spine lowers
+``sort_skip_valid`` at a tile in the cycle after it takes that tile's end
+transfer, so the skip never outlives its batch even where the parity of a
+later batch repeats.
 
 Tile ring node
 ~~~~~~~~~~~~~~

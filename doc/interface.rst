@@ -367,7 +367,9 @@ room for two transfers beyond the one in hand when it lowers ``sort_ready``.
 A batch drains as its keys in order, followed by one transfer with
 ``sort_end`` set. The tile leaves out every key whose rank among the keys of
 its expert in this tile's share is ``key_capacity`` or more, because its rank
-in the whole batch is at least as large. It also leaves out pad keys. The
+in the whole batch is at least as large. It never drains the pad keys that
+fill its share to a power of two, while a real key equal to the pad word is
+drained like any other. ``sort_key`` carries no meaning on an end transfer. The
 batch parity starts at 0 after reset and flips after each end transfer. While
 ``sort_skip_valid`` is high and ``sort_skip_batch`` equals the parity of the
 batch being drained, the tile may leave out any key of expert

@@ -65,21 +65,20 @@ module tile_run_fetch #(
   assign full_a = occupancy_a == 3'(QUEUE_DEPTH);
   assign full_b = occupancy_b == 3'(QUEUE_DEPTH);
 
-  // Read next from the run whose last row has the smaller first key.
-  // The SRAM answers two cycles after the issue, so the keys compared are those of the last rows
-  // to arrive. Until both runs of the job have a row in, and on equal keys, read the emptier run.
-  // A starved stream select always waits on that run, so the fetch cannot deadlock.
-  logic a_below;
-  logic b_below;
+  // Read next from the run whose last row has the smaller first key, and from run A on equal
+  // keys, as the stream select pops run A first on equal keys. The SRAM answers two cycles after
+  // the issue, so the keys compared are those of the last rows to arrive. Until both runs of the
+  // job have a row in, read the emptier run. Either way a starved stream select always gets the
+  // run it waits on, so the fetch cannot deadlock.
+  logic a_first;
   logic a_emptier;
   logic by_key;
   logic prefer_a;
 
-  assign a_below = last_key_a < last_key_b;
-  assign b_below = last_key_b < last_key_a;
+  assign a_first = last_key_a <= last_key_b;
   assign a_emptier = occupancy_a <= occupancy_b;
   assign by_key = known_a & known_b;
-  assign prefer_a = done_b | (~done_a & (by_key ? (a_below | (~b_below & a_emptier)) : a_emptier));
+  assign prefer_a = done_b | (~done_a & (by_key ? a_first : a_emptier));
 
   // Wait while the chosen queue is full
   logic issue_a;

@@ -268,9 +268,9 @@ Reset of the ring domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and frames are dropped.
-A frame that enters in the first ``ring_clk`` cycle after ``ring_rst_n``
-rises is dropped, and one that enters 8 or more cycles after it is served. In
-between, either may happen. Frames inside the ring are lost. CAPACITY and
+A frame that enters in the first seven ``ring_clk`` cycles after
+``ring_rst_n`` rises is dropped, and one that enters in the eighth cycle or
+later is served. Frames inside the ring are lost. CAPACITY and
 BATCH_SIZE return to their reset values. A START not yet taken by the clk
 domain is lost, and a reset never starts a batch by itself. Batches already
 started, and queued descriptors, go on.

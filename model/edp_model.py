@@ -287,6 +287,19 @@ def case_descriptors():
     return "back-to-back batches of different CAPACITY and BATCH_SIZE, and the descriptor queue", batches
 
 
+def dense_share(rng, experts, count, copies=1, priority=0x155):
+    """A tile share of consecutive internal words in each expert, shuffled
+
+    The heads of the two runs of a merge job then differ only in their low bits.
+    """
+    share = []
+    for expert in experts:
+        for index in range(count):
+            share.extend([make_key(expert, priority, index >> 1, index & 1)] * copies)
+    rng.shuffle(share)
+    return share
+
+
 def case_run_fetch():
     rng = SplitMix(1006)
     batches = []
@@ -315,7 +328,20 @@ def case_run_fetch():
     # Follow with small batches back to back
     for size, capacity in ((16, 1), (32, 2), (16, 64), (48, 3), (16, 5), (64, 1), (16, 16), (32, 256)):
         batches.append(Batch(uniform_keys(rng, size, all_experts[:8]), capacity))
-    return "run fetch cases of the design review and random batches", batches
+
+    # Sort descending shares of 24, 48, 76 and 96 rows
+    # Run A then lies above run B in every job, so the fetch ends each job on run A, and the
+    # single-run job that closes a pass starts while run A's queue is still full.
+    for size in (384, 768, 1216, 1536):
+        reverse = sorted(uniform_keys(rng, size, all_experts), key=internal_form, reverse=True)
+        batches.append(Batch(reverse, 256))
+
+    # Keep every key of shares made of consecutive internal words, once and twice each
+    shares = [dense_share(rng, range(4 * tile, 4 * tile + 4), 128) for tile in range(TILES)]
+    batches.append(Batch(interleave(shares), 128))
+    shares = [dense_share(rng, [tile], 128, 2) for tile in range(TILES)]
+    batches.append(Batch(interleave(shares), 256))
+    return "run fetch cases of the design review, descending and dense shares, and random batches", batches
 
 
 def spread_share(rng, size, counts, sink_expert):
@@ -369,7 +395,19 @@ def case_hot_expert():
     batches.append(Batch(uniform_keys(rng, 16, [8, 9, 9, 9, 10]), 16))
     batches.append(Batch(uniform_keys(rng, 32, [9]), 2))
     batches.append(Batch(uniform_keys(rng, 32, [9, 63]), 32))
-    return "hot experts at CAPACITY 64, 128 and 256, and a full expert across two batches", batches
+
+    # Hold tile 0's drain with 1,024 kept keys while the other tiles drop theirs at once
+    # Tile 0 still drains it when the next batch is sorted, so the batch after that must wait
+    # for a free SRAM although the other tiles are ready.
+    all_experts = list(range(EXPERTS))
+    for _ in range(2):
+        held = [make_key(1 + index // 64, random_priority(rng), rng.below(2048), rng.below(2)) for index in range(1024)]
+        rng.shuffle(held)
+        shares = [held] + [uniform_keys(rng, 1024, [0]) for _ in range(TILES - 1)]
+        batches.append(Batch(interleave(shares), 64))
+        batches.append(Batch(uniform_keys(rng, 4096, all_experts), 4))
+        batches.append(Batch(uniform_keys(rng, 1024, all_experts), 4))
+    return "hot experts at CAPACITY 64, 128 and 256, a full expert across two batches, and a held drain", batches
 
 
 def case_corners():
@@ -382,7 +420,18 @@ def case_corners():
         Batch(uniform_keys(rng, 1024, [0, 63]), 256),
         Batch(token_pair_batch(rng, 2048, skewed_weights(rng, 3)), 40),
     ]
-    return "CAPACITY 1 and 256, one expert, key gaps and varied read latency", batches
+
+    # Step the expert by one more bit at each row boundary of every share
+    # A tile must restart the rank at each new expert, however few bits it differs in.
+    shares = []
+    for _ in range(TILES):
+        share = []
+        for expert in (0, 1, 3, 7, 15, 31, 63):
+            share += uniform_keys(rng, 8, [expert])
+        rng.shuffle(share)
+        shares.append(share)
+    batches.append(Batch(interleave(shares), 4))
+    return "CAPACITY 1 and 256, one expert, key gaps, experts one bit apart, and varied read latency", batches
 
 
 def case_registers():

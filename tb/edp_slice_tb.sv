@@ -145,12 +145,16 @@ module edp_slice_tb;
     logic [31:0] frame;
     logic [31:0] reply;
     bit          check_data;
+    bit          optional;
     longint      sent;
+    realtime     entered;
   } ring_entry_t;
 
   ring_entry_t ring_pending [$];
   logic [31:0] ring_send_queue [$];
   logic [31:0] ring_replies [$];
+  realtime     ring_reply_entered [$];
+  realtime     reply_entered = 0.0;
 
   // Run state
   string  test_name;
@@ -256,10 +260,14 @@ module edp_slice_tb;
   int count_index = 0;
   int batches_written = 0;
 
+  // Batches whose keys were all taken since the last clk reset, as each tile sorts them
+  int batches_taken = 0;
+
   longint last_key_cycle [MAX_BATCHES];
   longint first_request_cycle [MAX_BATCHES];
   longint first_write_cycle [MAX_BATCHES];
   longint last_write_cycle [MAX_BATCHES];
+  realtime last_write_time = 0.0;
   int     write_beats [MAX_BATCHES];
 
   initial begin
@@ -328,6 +336,7 @@ module edp_slice_tb;
         key_beat++;
         if (key_beat == size_of(batch) / 16) begin
           last_key_cycle[batch] = cycle;
+          batches_taken++;
           note($sformatf("batch %0d: all %0d keys taken", batch, size_of(batch)));
           key_position++;
           key_beat = 0;
@@ -422,6 +431,7 @@ module edp_slice_tb;
     write_index++;
     if (write_index == 4 * kept_count(batch)) begin
       batches_written++;
+      last_write_time = $realtime;
       note($sformatf("batch %0d: all %0d beats written in %0d cycles", batch, write_beats[batch],
                      last_write_cycle[batch] - first_write_cycle[batch] + 1));
       write_position++;
@@ -518,6 +528,7 @@ module edp_slice_tb;
     end
     key_position = started.size();
     key_beat = 0;
+    batches_taken = 0;
     request_position = started.size();
     request_index = 0;
     write_position = started.size();
@@ -571,6 +582,11 @@ module edp_slice_tb;
   int          ring_latency = -1;
   bit          ring_frame_at_release = 1'b0;
   logic [31:0] ring_release_frame = '0;
+  int          ring_release_wait = 0;
+  bit          ring_release_optional = 1'b0;
+  bit          ring_release_served = 1'b0;
+  logic [31:0] ring_release_reply = '0;
+  bit          ring_optional_served = 1'b0;
   bit          ring_was_reset = 1'b0;
   int          capacity_register = 64;
   int          batch_size_register = 4096;
@@ -662,6 +678,9 @@ module edp_slice_tb;
       return;
     end
     entry = ring_pending.pop_front();
+    if (entry.optional) begin
+      ring_optional_served = 1'b1;
+    end
     latency = ring_cycle - entry.sent;
     if (ring_latency < 0) begin
       ring_latency = int'(latency);
@@ -675,6 +694,7 @@ module edp_slice_tb;
       fail($sformatf("ring frame %h returned as %h, expected %h", entry.frame, ring_out_data, entry.reply));
     end
     ring_replies.push_back(ring_out_data);
+    ring_reply_entered.push_back(entry.entered);
   endtask
 
   task automatic drive_ring();
@@ -682,10 +702,32 @@ module edp_slice_tb;
     logic [31:0] frame;
     logic [31:0] reply;
     bit check_data;
-    if (ring_frame_at_release) begin
+    if (ring_frame_at_release && ring_release_wait > 0) begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
+      ring_release_wait--;
+    end else if (ring_frame_at_release) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_release_frame;
       ring_frame_at_release = 1'b0;
+      if (ring_release_optional) begin
+        entry.frame = ring_release_frame;
+        entry.reply = ring_release_reply;
+        entry.check_data = 1'b1;
+        entry.optional = 1'b1;
+        entry.sent = ring_cycle + 1;
+        entry.entered = $realtime;
+        ring_pending.push_back(entry);
+      end else if (ring_release_served) begin
+        ring_expect(ring_release_frame, reply, check_data);
+        entry.frame = ring_release_frame;
+        entry.reply = reply;
+        entry.check_data = check_data;
+        entry.optional = 1'b0;
+        entry.sent = ring_cycle + 1;
+        entry.entered = $realtime;
+        ring_pending.push_back(entry);
+      end
     end else if (ring_rst_n && ring_send_queue.size() > 0) begin
       frame = ring_send_queue.pop_front();
       ring_in_valid <= 1'b1;
@@ -694,7 +736,9 @@ module edp_slice_tb;
       entry.frame = frame;
       entry.reply = reply;
       entry.check_data = check_data;
+      entry.optional = 1'b0;
       entry.sent = ring_cycle + 1;
+      entry.entered = $realtime;
       ring_pending.push_back(entry);
     end else begin
       ring_in_valid <= 1'b0;
@@ -745,6 +789,7 @@ module edp_slice_tb;
       @(posedge ring_clk);
     end
     reply = ring_replies.pop_front();
+    reply_entered = ring_reply_entered.pop_front();
   endtask
 
   task automatic ring_write(int node, int register, int data);
@@ -844,16 +889,63 @@ module edp_slice_tb;
     note($sformatf("clk reset released after %0d edges", edges));
   endtask
 
-  task automatic ring_reset(int edges, logic [31:0] frame_at_release);
+  // Reset the ring and send one frame that enters in the given cycle after the release
+  // A frame in cycle 1 is dropped and one in cycle 8 or later is served. One in cycles 2 to 7
+  // may be either, so its entry is optional.
+  task automatic ring_reset(int edges, logic [31:0] frame_at_release, int enter_cycle = 1,
+                            logic [31:0] reply = '0);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     repeat (edges - 1) @(negedge ring_clk);
     ring_release_frame = frame_at_release;
+    ring_release_wait = enter_cycle - 1;
+    ring_release_optional = enter_cycle > 1 && enter_cycle < RING_RESTART;
+    ring_release_served = enter_cycle >= RING_RESTART;
+    ring_release_reply = reply;
+    ring_optional_served = 1'b0;
     ring_frame_at_release = 1'b1;
     release_ring_reset = 1'b1;
     @(posedge ring_clk);
     ring_replies.delete();
-    note($sformatf("ring reset released after %0d edges, a frame enters in the first cycle", edges));
+    ring_reply_entered.delete();
+    note($sformatf("ring reset released after %0d edges, a frame enters in cycle %0d", edges, enter_cycle));
+  endtask
+
+  // Write CAPACITY in each cycle of the ring guard window and note which writes are served
+  task automatic sweep_ring_guard();
+    logic [31:0] frame;
+    logic [31:0] reply;
+    logic [15:0] value;
+    int edges;
+    int enter;
+    bit served;
+    note("ring guard: one CAPACITY write entering in cycle 1 to 8 after a ring reset of 1 or 3 edges");
+    for (int index = 0; index < 2 * RING_RESTART; index++) begin
+      edges = index < RING_RESTART ? 1 : 3;
+      enter = index % RING_RESTART + 1;
+      frame = frame_of(1'b1, SPINE, CAPACITY, 100 + enter);
+      reply = frame | 32'h4000_0000;
+      ring_reset(edges, frame, enter, reply);
+      wait_ring_cycles(40);
+      served = ring_optional_served;
+      ring_replies.delete();
+      ring_reply_entered.delete();
+      if (ring_pending.size() > 0 && !ring_pending[0].optional) begin
+        fail($sformatf("the write entering in cycle %0d after the ring reset never returned", enter));
+      end else if (ring_pending.size() == 0 && enter >= RING_RESTART) begin
+        served = 1'b1;
+      end
+      ring_pending.delete();
+      if (served && enter < RING_RESTART) begin
+        fail($sformatf("the write entering in cycle %0d after the ring reset was served before the guard ended", enter));
+      end
+
+      // Expect the write to have acted only if it was served
+      capacity_register = served || enter >= RING_RESTART ? 100 + enter : 64;
+      ring_read(SPINE, CAPACITY, value);
+      note($sformatf("ring guard: reset of %0d edges, write entering in cycle %0d %s, CAPACITY reads %0d", edges,
+                     enter, served ? "served" : "dropped", value));
+    end
   endtask
 
   task automatic power_on();
@@ -960,6 +1052,7 @@ module edp_slice_tb;
     start_batch(3);
     wait_done();
     check_status(4, 0, 0, 4);
+    sweep_ring_guard();
   endtask
 
   task automatic run_reset_clk();
@@ -1283,6 +1376,91 @@ module edp_slice_tb;
       end
     end
     check_status(4, 0, 0, 2);
+    measure_status_age();
+
+    // Count past 128 batches and then past 256, where DONE_COUNT and the tiles' counts wrap
+    note("DONE_COUNT and the tiles' batch counts up to 200 and past 256 with 16-key batches");
+    repeat_batch(1, 200);
+    check_status(4, 0, 0, 200);
+    check_tiles_idle();
+    repeat_batch(1, 260);
+    check_status(4, 0, 0, 260);
+  endtask
+
+  // Start one batch again and again with START alone until the given number have run
+  task automatic repeat_batch(int batch, int total);
+    logic [31:0] reply;
+    int sent;
+    sent = 0;
+    while (started.size() < total) begin
+      while (queued_batches() >= QUEUE_DEPTH) begin
+        @(posedge clk);
+      end
+      started.push_back(batch);
+      ring_send(frame_of(1'b1, SPINE, CONTROL, START));
+      sent++;
+
+      // Let the START reach the slice before judging the queue again
+      wait_ring_cycles(4);
+    end
+    repeat (sent) ring_receive(reply);
+    wait_done();
+    note($sformatf("%0d batches started in all", started.size()));
+  endtask
+
+  // Measure when a batch's end shows in STATUS
+  // DONE_COUNT changes in the clk domain after the batch's last write. Reads entering one per
+  // ring_clk cycle around it show when the sample crosses. The interface bounds the age of a
+  // sample, 64 clk cycles plus the three ring_clk cycles of the crossing, but not its phase, so
+  // the run checks the bound and reports the rest.
+  task automatic measure_status_age();
+    realtime age_limit;
+    logic [31:0] reply;
+    logic [7:0] done_before;
+    realtime last_old;
+    realtime first_new;
+    realtime latest_old = -1.0e9;
+    realtime earliest_new = 1.0e9;
+    realtime latest_new = -1.0e9;
+    note("STATUS sample age: DONE_COUNT against the last write of a 16-key batch");
+    age_limit = 64.0 * period_ns + 3.0 * RING_PERIOD_NS;
+    for (int trial = 0; trial < 8; trial++) begin
+      done_before = 8'(2 + trial);
+
+      // Start the batch and read STATUS in every ring_clk cycle behind the START
+      ring_send(frame_of(1'b1, SPINE, CAPACITY, capacity_write(1)));
+      ring_send(frame_of(1'b1, SPINE, BATCH_SIZE, size_write(1)));
+      ring_send(frame_of(1'b1, SPINE, CONTROL, START));
+      started.push_back(1);
+      repeat (64) ring_send(frame_of(1'b0, SPINE, STATUS, 0));
+      repeat (3) ring_receive(reply);
+      last_old = -1.0;
+      first_new = -1.0;
+      for (int i = 0; i < 64; i++) begin
+        ring_receive(reply);
+        if (reply[15:8] == done_before) begin
+          last_old = reply_entered;
+        end else if (first_new < 0.0) begin
+          first_new = reply_entered;
+        end
+      end
+      wait_done();
+      if (first_new < 0.0 || last_old < 0.0) begin
+        fail($sformatf("STATUS never showed DONE_COUNT move from %0d within 64 reads", done_before));
+        continue;
+      end
+      note($sformatf("STATUS sample age: old DONE_COUNT until %0.1f ns after the last write, new from %0.1f ns",
+                     last_old - last_write_time, first_new - last_write_time));
+      if (last_old - last_write_time > age_limit) begin
+        fail($sformatf("STATUS showed a DONE_COUNT older than %0.1f ns", age_limit));
+      end
+      latest_old = last_old - last_write_time > latest_old ? last_old - last_write_time : latest_old;
+      earliest_new = first_new - last_write_time < earliest_new ? first_new - last_write_time : earliest_new;
+      latest_new = first_new - last_write_time > latest_new ? first_new - last_write_time : latest_new;
+    end
+    note($sformatf("STATUS sample age: old value seen up to %0.1f ns after the last write, new value from %0.1f to %0.1f ns",
+                   latest_old, earliest_new, latest_new));
+    check_status(4, 0, 0, 10);
   endtask
 
   task automatic run_pad_keys();
@@ -1294,8 +1472,23 @@ module edp_slice_tb;
     check_status(4, 0, 0, batch_count);
   endtask
 
+  // Check every tile idle, ready and counting the batches taken since the clk reset
+  task automatic check_tiles_idle();
+    logic [15:0] value;
+    wait_cycles(STATUS_WAIT);
+    for (int tile = 0; tile < 4; tile++) begin
+      ring_read(tile + 1, TILE_STATUS, value);
+      if (value[2:0] != 3'b100 || value[7:3] != 5'd0 || value[15:8] != 8'(batches_taken)) begin
+        fail($sformatf("TILE_STATUS of tile %0d is %h, expected %h: idle, ready, %0d batches sorted", tile, value,
+                       {8'(batches_taken), 8'h04}, batches_taken));
+      end
+    end
+    note($sformatf("TILE_STATUS read from every tile, %0d batches sorted", batches_taken));
+  endtask
+
   task automatic finish_run();
     wait_cycles(50);
+    check_tiles_idle();
     if (key_position < started.size() || write_position < started.size() || count_position < started.size()) begin
       fail("batches were left unfinished");
     end

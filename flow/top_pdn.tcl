@@ -1,0 +1,47 @@
+# Slice power grid
+
+source flow/load.tcl
+read_db $build/2_1_floorplan.odb
+set_wire_models
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps in the spine
+# The tiles' obstructions cover M1 to M5, so these stop at the tile edges.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# M6 and M7 straps over the whole die
+# These leave most of M6 and M7 to the row buses and the clock trunk.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the V6 cuts at 78 nm, because pdngen's default array breaks the deck's via spacing.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# M8 and M9 mesh
+# The mesh stands for the cluster's redistribution layers and is fed from M9.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid top -layers {M7 M8}
+# Space the V8 cuts at 114 nm, because the default array breaks the deck's via rules.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the tiles' M5 supply pins to the M6 straps above them
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells edp_tile
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+pdngen
+
+# Place the pins between the straps
+source flow/top_pins.tcl
+
+write_db $build/2_2_pdn.odb

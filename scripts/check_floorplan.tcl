@@ -1,0 +1,299 @@
+# Floorplan and scan check
+
+# Read the placed database named by DATABASE for the level named by LEVEL.
+set level $::env(LEVEL)
+set database $::env(DATABASE)
+puts "check_floorplan: $level, $database"
+read_db $database
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+proc pass {message} {
+    puts "pass $message"
+}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc near {value target tolerance} {
+    return [expr {abs($value - $target) <= $tolerance}]
+}
+
+# Die outline
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set outline(tile) {81.0 182.0}
+set outline(top) {222.0 372.0}
+lassign $outline($level) width height
+if {[near $die_width $width 1.0] && [near $die_height $height 1.0]} {
+    pass [format "die %.2f x %.2f um" $die_width $die_height]
+} else {
+    fail [format "die %.2f x %.2f um, planned %.1f x %.1f" $die_width $die_height $width $height]
+}
+
+# Utilization of the tile
+# Cells, taps and macros over the core, as the design area counts them.
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+if {$level eq "tile"} {
+    if {$utilization >= 48.0 && $utilization <= 58.0} {
+        pass [format "utilization %.1f%% (53%% planned)" $utilization]
+    } else {
+        fail [format "utilization %.1f%%, planned 53%% within 5 points" $utilization]
+    }
+} else {
+    puts [format "note utilization %.1f%% of the top core, tiles included" $utilization]
+}
+
+# Macro places and orientations
+# Each entry names the instance, its orientation and the die edges it must touch.
+set macros(tile) {
+    u_sram_a/u_ram MY {west north}
+    u_sram_b/u_ram MY {west south}
+    u_sram_c/u_ram R0 {east south}
+}
+set macros(top) {
+    u_tile_0 R0 {west south}
+    u_tile_1 MX {west north}
+    u_tile_2 R180 {east north}
+    u_tile_3 MY {east south}
+}
+set edge_tolerance 2.5
+foreach {name orientation edges} $macros($level) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "macro $name is missing"
+        continue
+    }
+    if {[$inst getOrient] ne $orientation} {
+        fail "macro $name is [$inst getOrient], planned $orientation"
+    } else {
+        pass "macro $name is $orientation"
+    }
+    set box [$inst getBBox]
+    set gap(west) [microns [expr {[$box xMin] - [$die xMin]}]]
+    set gap(east) [microns [expr {[$die xMax] - [$box xMax]}]]
+    set gap(south) [microns [expr {[$box yMin] - [$die yMin]}]]
+    set gap(north) [microns [expr {[$die yMax] - [$box yMax]}]]
+    foreach edge $edges {
+        if {$gap($edge) > $edge_tolerance} {
+            fail [format "macro %s stands %.2f um off the %s edge" $name $gap($edge) $edge]
+        }
+    }
+}
+
+# Channel between the south and north tiles
+if {$level eq "top"} {
+    set south [$block findInst u_tile_0]
+    set north [$block findInst u_tile_1]
+    set channel -1.0
+    if {$south ne "NULL" && $north ne "NULL"} {
+        set channel [microns [expr {[[$north getBBox] yMin] - [[$south getBBox] yMax]}]]
+    }
+    if {$channel >= 0.0 && $channel <= 10.0} {
+        pass [format "channel between tiles %.2f um" $channel]
+    } else {
+        fail [format "channel between tiles %.2f um, at most 10" $channel]
+    }
+}
+
+# Keep-outs around the macros
+# Standard cells must stay 1 um clear of every macro, so that its pins keep an access channel.
+set keepout 1.0
+set crowding 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    set margin [ord::microns_to_dbu $keepout]
+    set left [expr {[$box xMin] - $margin}]
+    set right [expr {[$box xMax] + $margin}]
+    set bottom [expr {[$box yMin] - $margin}]
+    set top [expr {[$box yMax] + $margin}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+            incr crowding
+            if {$crowding <= 5} {
+                puts "  [$inst getName] is inside the keep-out of [$macro getName]"
+            }
+        }
+    }
+}
+if {$crowding == 0} {
+    pass "no cell inside a macro keep-out of $keepout um"
+} else {
+    fail "$crowding cells inside macro keep-outs"
+}
+
+# Pin sides
+# Each pattern names the ports and the edge that they must stand on.
+set sides(tile) {
+    * east
+}
+set sides(top) {
+    key_* north
+    act_req_* north
+    act_rsp_* north
+    exp_wr_* south
+    count_* south
+    ring_* west
+    rst_n west
+    scan_* west
+    test_mode west
+}
+proc pin_edge {bterm} {
+    global block
+    set die [$block getDieArea]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box xMin] <= [$die xMin]} { return west }
+            if {[$box xMax] >= [$die xMax]} { return east }
+            if {[$box yMin] <= [$die yMin]} { return south }
+            if {[$box yMax] >= [$die yMax]} { return north }
+        }
+    }
+    return none
+}
+set misplaced 0
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set edge [pin_edge $bterm]
+    if {$name eq "clk" && $level eq "top"} {
+        set box [$bterm getBBox]
+        set distance [microns [expr {[$box xMin] - [$die xMin] + [$box yMin] - [$die yMin]}]]
+        if {$distance <= 10.0} {
+            pass [format "clk pin %.2f um from the southwest corner" $distance]
+        } else {
+            fail [format "clk pin %.2f um from the southwest corner, planned at the corner" $distance]
+        }
+        continue
+    }
+    foreach {pattern wanted} $sides($level) {
+        if {[string match $pattern $name]} {
+            incr checked
+            if {$edge ne $wanted} {
+                incr misplaced
+                if {$misplaced <= 5} {
+                    puts "  $name is on the $edge edge, planned $wanted"
+                }
+            }
+            break
+        }
+    }
+}
+if {$misplaced == 0 && $checked > 0} {
+    pass "$checked signal pins on their planned edges"
+} else {
+    fail "$misplaced of $checked signal pins off their planned edges"
+}
+
+# Routing layers
+# No signal pin may sit above the level's top routing layer.
+set top_layer(tile) M5
+set top_layer(top) M7
+set highest [[[ord::get_db_tech] findLayer $top_layer($level)] getRoutingLevel]
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $highest} {
+                incr high_pins
+            }
+        }
+    }
+}
+if {$high_pins == 0} {
+    pass "signal pins on $top_layer($level) or below"
+} else {
+    fail "$high_pins signal pin shapes above $top_layer($level)"
+}
+
+# Trace a net back through buffers to its source net
+proc source_net {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Scan flops and clock gates
+# Every flop but a reset synchroniser's must be a scan flop, and every clock
+# gate's SE must be on scan_en.
+set plain 0
+set scan 0
+set gates 0
+set loose_gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        incr scan
+    } elseif {[string match DFF* $master] || [string match DHL* $master]} {
+        if {![string match *reset_sync* [$inst getName]] && ![string match *u_reset/* [$inst getName]]} {
+            incr plain
+            if {$plain <= 5} {
+                puts "  [$inst getName] is a plain $master"
+            }
+        }
+    } elseif {[string match ICG* $master]} {
+        incr gates
+        if {[source_net [[$inst findITerm SE] getNet]] ne "scan_en"} {
+            incr loose_gates
+        }
+    }
+}
+if {$plain == 0 && $scan > 0} {
+    pass "$scan scan flops and no plain flop outside the reset synchronisers"
+} else {
+    fail "$plain plain flops outside the reset synchronisers, $scan scan flops"
+}
+if {$loose_gates == 0} {
+    pass "$gates clock gates with SE on scan_en"
+} else {
+    fail "$loose_gates of $gates clock gates without SE on scan_en"
+}
+
+# Report the verdict
+if {$failures > 0} {
+    puts "check_floorplan: $level FAILED, $failures failures"
+    exit 1
+}
+puts "check_floorplan: $level passed"
+exit 0

@@ -1,0 +1,45 @@
+# Sign-off of the tile partition
+include = "signoff/edp_tile.limits.toml"
+design = "designs/edp_tile.json"
+
+[files]
+synth = "build/edp_tile/1_synth.v"
+odb = "build/edp_tile/6_final.odb"
+gds = "build/edp_tile/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The flow's SDC leaves the test pins free. Sign-off holds them in each mode.
+[[mode]]
+name = "func"
+sdc = ["flow/edp_tile.sdc"]
+vars = { TEST_PINS = "held" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/edp_tile.sdc"]
+vars = { TEST_PINS = "held" }
+
+# Tile budgets: the spine takes 60% of the period on each side of the boundary
+[[timing.port]]
+name = ["rst_n", "key_*", "sort_*", "ring_rst_n", "ring_node*", "ring_in_*", "ring_out_*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan flops are swapped in after the floorplan, with their enable on scan_en.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*", "scan_ring_out"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"

@@ -33,7 +33,7 @@ until the bench lands.
        hangs.
      - Fetch from the run whose last fetched row has the smaller first key,
        and wait while that run's queue is full.
-     - bench run test=fetch_spanning_row, bench run test=random_merge under
+     - bench run test=run_fetch, with random batches under
        the watchdog
    * - DR-2
      - serious
@@ -52,7 +52,8 @@ until the bench lands.
      - The merger is built by rank, with one compare level in the loop. W is
        set from the placed slow-corner timing and the cell count, with
        W = 2 as the fallback.
-     - tile placed run at SS, loop path and slack (not run yet)
+     - run place-1, the placed tile at SS: the merger loop closes with
+       +165.7 ps at W = 4
    * - DR-4
      - serious
      - Start crosses as a toggle. A ring reset alone after one start returns
@@ -62,7 +63,7 @@ until the bench lands.
      - The edge detector is loaded from the synchroniser output during either
        reset and for the synchroniser depth after it. A start pending at a
        reset is lost.
-     - bench run test=reset_each_domain_after_odd_starts
+     - bench run test=reset_clk and test=reset_ring
    * - DR-5
      - serious
      - Flops reset synchronously, but most sit behind clock gates that are
@@ -70,8 +71,8 @@ until the bench lands.
        pointers stay unknown and ``exp_wr_valid`` is X after reset.
      - Every clock-gate wrapper ORs its domain's reset into the enable.
        Interface of the slice gives the minimum reset length.
-     - four-state reset simulation (not run yet), bench run
-       test=reset_mid_traffic
+     - the four-state reset simulation (no control output unknown after
+       reset), bench run test=reset_clk and test=reset_ring
    * - DR-6
      - serious
      - A single copy of CAPACITY and BATCH_SIZE, sampled at batch start,
@@ -80,7 +81,7 @@ until the bench lands.
        counts are wrong.
      - Each start pushes a batch descriptor, and the intake, the tiles and
        the ranker each take the next one at their own batch boundary.
-     - bench run test=back_to_back_descriptors
+     - bench run test=descriptors
    * - DR-7
      - serious
      - Ports without a ready accept transfers after a reset. Beats answering
@@ -91,8 +92,8 @@ until the bench lands.
        facing a port leaves reset last, and frames that arrive before every
        ring node has left reset are dropped, as Interface of the slice
        states.
-     - bench run test=short_reset_full_rate at 32 cycles of read latency,
-       bench run test=ring_frame_after_reset
+     - bench run test=reset_clk at 32 cycles of read latency,
+       bench run test=reset_ring
    * - DR-8
      - moderate
      - With ``scan_en`` held at 1 in the flow's shift SDC, OpenSTA passes no
@@ -111,7 +112,7 @@ until the bench lands.
      - Tiles skip every key whose rank within their own share is CAPACITY
        or more. The plan's remaining limit at CAPACITY 85 is removed by
        DR-18.
-     - bench run test=hot_expert_throughput
+     - bench run test=hot_expert
    * - DR-10
      - moderate
      - Padding every share to 1,024 keys writes 255 pad rows after the last
@@ -126,7 +127,8 @@ until the bench lands.
        against 625 M7 tracks in a 40 um spine.
      - The spine is 60 um wide (937 M7 and 1,250 M5 tracks), and the north
        tiles' key lanes may run over those tiles on M7.
-     - global-route congestion of the top (not run yet)
+     - run place-1, the top's global route: no overflow, with M5 at 39%
+       and M7 at 10% of their tracks
    * - DR-12
      - moderate
      - The clock table counted 30 ps for three H-tree stages (102 ps in RVT
@@ -157,7 +159,7 @@ until the bench lands.
        after it. The stale beat is taken as the new answer.
      - For 64 clk cycles after ``rst_n`` rises, the slice issues no request
        and ignores read data.
-     - bench run test=reset_then_small_batch with a 16-key batch right after
+     - bench run test=reset_clk with a 16-key batch right after
        the reset at 32 cycles of read latency
    * - DR-15
      - serious
@@ -176,7 +178,7 @@ until the bench lands.
      - The queue holds four descriptors, and STATUS.FREE reports the free
        entries. A START at a full queue is ignored and sets the sticky
        START_LOST, which CONTROL.CLEAR clears.
-     - bench run test=start_queue_full
+     - bench run test=descriptors
    * - DR-17
      - serious
      - Once the drain skips keys, the spine cannot count where a tile's
@@ -186,7 +188,7 @@ until the bench lands.
      - The tile takes ``key_capacity`` with each batch and ends each batch
        with a keyless ``sort_end`` transfer. The stream merge holds each
        ended stream until all four have ended.
-     - bench run test=capacity_one_single_expert
+     - bench run test=corners
    * - DR-18
      - moderate
      - Dropped keys could still stall the gather. At CAPACITY 128 with 128
@@ -200,4 +202,4 @@ until the bench lands.
        expert's remaining keys at four per cycle. The kept queue holds 80
        keys, 320 cycles of writes, against the longest skip of 256 cycles
        plus the signal's round trip.
-     - bench run test=hot_expert_throughput
+     - bench run test=hot_expert

@@ -42,8 +42,9 @@ W is the number of keys that a tile's merger handles in one cycle. W = 4 is
 planned, because it reads one SRAM row and writes one row in every cycle.
 W = 2 is the fallback. W = 3 is not used, because a row holds four keys. The
 trial synthesis fixes W as the value whose tile comes nearest 22,000 cells
-with its merger loop closed at SS. The trial synthesis figures are in the run
-records.
+with its merger loop closed at SS. W = 4 gave 21,883 cells and W = 2 gave
+19,664, and the W = 4 merger loop closes after placement with +165.7 ps, so
+the merge width is 4. The run records hold the figures.
 
 SRAM capacity and roles
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +188,9 @@ The tile is about 22,000 cells and three SRAMs.
 Spine (``edp_spine``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-The spine is about 15,000 cells and no macros.
+The spine was planned at about 15,000 cells and came to about 26,000 after
+synthesis, mostly for the 80-key kept queue and the merge's skid buffers. It
+has no macros.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +367,7 @@ row station sit at the north end of the spine, the merge, ranker and queues
 in the middle, and the expert-write and count outputs at the south end.
 
 The spine's width is set by its vertical wires, not its cells. Its
-15,000 cells need about 2,500 um², a ninth of its area. About 1,040 long nets
+cells need about 5,100 um² after placement, under a quarter of its area. About 1,040 long nets
 run along its northern half: 512 bits of row data, 512 bits of key lanes and
 the requests. M5 and M7 are the vertical layers, at 48 nm and 64 nm pitch.
 

@@ -18,6 +18,7 @@ TILE_RTL := $(sort $(wildcard rtl/tile_*.sv) $(filter-out rtl/edp_slice.sv rtl/e
 COMMON := flow/load.tcl
 
 .PHONY: all ci tile top tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-views \
+	tile-cts tile-route tile-final \
 	top-synth top-floorplan top-pdn top-scan top-place top-route images \
 	early early-tile early-top tile-trials clean-tile clean-top
 
@@ -55,6 +56,44 @@ tile-place: $(TILE)/3_place.odb
 $(TILE)/3_place.odb: $(TILE)/2_3_scan.odb flow/place.tcl flow/tile_pins.tcl flow/edp_tile.sdc
 	@echo "== tile placement"
 	DESIGN=edp_tile $(OPENROAD) -log $(TILE)/logs/3_place.log flow/place.tcl
+
+# Tile, clock tree and timing repair
+tile-cts: $(TILE)/4_cts.odb
+$(TILE)/4_cts.odb: $(TILE)/3_stitch.odb flow/tile_cts.tcl flow/edp_tile.sdc
+	@echo "== tile clock tree"
+	DESIGN=edp_tile $(OPENROAD) -log $(TILE)/logs/4_cts.log flow/tile_cts.tcl
+
+# Tile, routing
+tile-route: $(TILE)/5_route.odb
+$(TILE)/5_route.odb: $(TILE)/4_cts.odb flow/tile_route.tcl
+	@echo "== tile routing"
+	DESIGN=edp_tile $(OPENROAD) -log $(TILE)/logs/5_route.log flow/tile_route.tcl
+
+# Tile, fill, final database and GDS
+# The KLayout technology names its LEFs relative to the DEF's folder, so it is
+# written for build/edp_tile. The SRAM has no GDS in the kit and stays empty.
+tile-final: $(TILE)/6_final.gds
+$(TILE)/6_final.odb $(TILE)/6_final.def &: $(TILE)/5_route.odb flow/tile_final.tcl
+	@echo "== tile fill and final database"
+	DESIGN=edp_tile $(OPENROAD) -log $(TILE)/logs/6_final.log flow/tile_final.tcl
+$(TILE)/6_final.gds: $(TILE)/6_final.def
+	@echo "== tile GDS"
+	mkdir -p $(TILE)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(TILE)/objects/klayout.lyt --reference-dir $(TILE) \
+		--lef-files $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=edp_tile -rd in_def=$(TILE)/6_final.def \
+		-rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file="" -rd layer_map="" -rd tech_file=$(TILE)/objects/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/6_gds.log 2>&1 || { tail -20 $(TILE)/logs/6_gds.log; exit 1; }
+	grep -i "warn\|error" $(TILE)/logs/6_gds.log | head -20 || true
+
+# Tile, scan chains stitched by location
+.PHONY: tile-stitch
+tile-stitch: $(TILE)/3_stitch.odb
+$(TILE)/3_stitch.odb: $(TILE)/3_place.odb flow/scan_stitch.tcl $(COMMON)
+	@echo "== tile scan chains"
+	DESIGN=edp_tile CORNER=slow $(OPENROAD) -log $(TILE)/logs/3_stitch.log flow/scan_stitch.tcl
 
 # Tile, abstract views for the top, one corner a session
 tile-views: $(TILE)/edp_tile.lef $(TILE)/edp_tile_slow.lib $(TILE)/edp_tile_typical.lib $(TILE)/edp_tile_fast.lib

@@ -37,9 +37,10 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Scan flops are swapped in after the floorplan, with their enable on scan_en.
+# Scan flops are swapped in after the floorplan, with their enable on scan_en,
+# and stitched into four clk chains and one ring_clk chain after placement.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*", "scan_ring_out"]
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
+reason = "the flow swaps every flop for a scan flop and stitches the chains from the scan inputs to the scan outputs after placement"

@@ -1,0 +1,45 @@
+# Tile fill, final database and extracted timing
+
+source flow/load.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc flow/$design.sdc
+set_propagated_clock [all_clocks]
+set_wire_models
+file mkdir $build/reports
+
+# Fill every row
+# Plain fillers only, since decap cells added after routing can break spacing to wires.
+step "Filler cells"
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# Connect the supplies of the new cells
+global_connect
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "supply net $net is not connected"
+    }
+}
+
+# Write the database and the DEF before extraction
+# Extraction drops the router's patches from the database.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# Extract the wires and time both corners
+# The kit has one set of extraction rules, which serves both corners.
+step "Extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+}
+report_corner_timing "Extracted"
+report_clock_skew -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $build/reports/6_final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $build/reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_final_electrical.rpt

@@ -88,6 +88,16 @@ foreach row [[ord::get_db_block] getRows] {
         [ord::microns_to_dbu $bottom] $orient HORIZONTAL $spine_sites [$site getWidth]
 }
 
+# Drop the bottom row of the spine
+# Its VSS rail lies on the die's south edge, where pdngen removes every via
+# of the rail (PDN-0195), which leaves the row's cells without ground.
+foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == 0} {
+        puts "Dropped row [$row getName] on the south edge"
+        odb::dbRow_destroy $row
+    }
+}
+
 # Insert taps and end caps
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \

@@ -94,13 +94,18 @@ proc spread_pins {names layer_name edge first last} {
 # The cluster clock spine ends there, and the trunk leaves on M6 towards the spine.
 spread_pins {clk} M6 left 0.5 1.5
 
-# North edge: keys on the west half, activation read on the east half, on M7
-# The handshakes and the request sit in the middle, over the spine, and the
-# data buses spread outwards.
-set keys [concat [bus_bits key_data 512] key_valid key_ready]
-set reads [concat act_req_valid [bus_bits act_req_addr 13] act_rsp_valid [bus_bits act_rsp_data 512]]
-spread_pins $keys M7 top 1.0 [expr {$die_width / 2}]
-spread_pins $reads M7 top [expr {$die_width / 2}] [expr {$die_width - 1.0}]
+# North edge: each half serves the tiles and south pins on its side, on M7
+# Key bits 0 to 255 feed the west tiles and 256 to 511 the east tiles, and
+# the row data of bits 0 to 255 leaves by the south pins west of the spine.
+# Each half therefore carries its own key and row-data bits, so that no
+# register sits on the far side of the spine from its pin. The row data has
+# the tighter budget, so it lies next to the spine and the keys outside it.
+set data [bus_bits act_rsp_data 512]
+set keys [bus_bits key_data 512]
+set controls [concat key_valid key_ready act_req_valid [bus_bits act_req_addr 13] act_rsp_valid]
+set north [concat [lrange $keys 0 255] [lrange $data 0 255] $controls \
+    [lrange $data 256 end] [lrange $keys 256 end]]
+spread_pins $north M7 top 1.0 [expr {$die_width - 1.0}]
 
 # South edge: expert writes and kept counts, on M7, the controls in the middle
 set data [bus_bits exp_wr_data 512]

@@ -7,15 +7,17 @@ derates and 27 ps of setup uncertainty, and with ideal clocks, because no
 clock tree is built yet. Hold is shown at FF before any hold repair. The SRAM
 has a typical timing view only, so every path through it is an estimate.
 
-=============  ========  ===========  ==========  =========  ========  ===========  =====  ==========  ===============
-Run            Level     Stage        WNS (ps)    TNS (ps)   Hold FF   Overflow     DRC    Cells       Record
-=============  ========  ===========  ==========  =========  ========  ===========  =====  ==========  ===============
-trial-w4       tile      synthesis    not timed   not timed  none      none         none   21,883      trial-synthesis
-trial-w2       tile      synthesis    not timed   not timed  none      none         none   19,664      trial-synthesis
-place-1        tile      placement    +27.3       0          -13.5     not routed   none   20,911      place-1
-place-1        top       placement    +103.0      0          +0.2      not routed   none   29,407      place-1
-place-1        top       global route -132.3      -196.4     not run   0            none   29,407      place-1
-=============  ========  ===========  ==========  =========  ========  ===========  =====  ==========  ===============
+=============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
+Run            Level     Stage         WNS (ps)   TNS (ps)   Hold FF   Overflow     DRC    Cells   Record
+=============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
+trial-w4       tile      synthesis     not timed  not timed  none      none         none   21,883  trial-synthesis
+trial-w2       tile      synthesis     not timed  not timed  none      none         none   19,664  trial-synthesis
+place-1        tile      placement     +27.3      0          -13.5     not routed   none   20,911  place-1
+place-1        top       placement     +103.0     0          +0.2      not routed   none   29,407  place-1
+place-1        top       global route  -132.3     -196.4     not run   0            none   29,407  place-1
+place-2        top       placement     +135.9     0          -0.0      not routed   none   28,978  place-2
+place-2        top       global route  +116.5     0          not run   0            none   28,978  place-2
+=============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
 leave out the SRAMs and the tiles. The top's cells are the spine's. DRC is

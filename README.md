@@ -8,15 +8,16 @@ token's 2,048-bit activation shard into the expert buffer at one 512-bit beat
 per cycle. Four hardened sorting tiles (`edp_tile`, three SRAMs each) sit in
 mirrored pairs around a flat spine in the top `edp_slice`.
 
-![The placed slice, run place-1](runs/edp_slice_place.png)
+![The placed slice, run place-2](runs/edp_slice_place.png)
 
 The design is not signed off. Both levels are placed at 888.9 ps. Clock
 trees, routing, GDS and the full sign-off run are the next work.
 
 ## Status
 
-Figures are from run place-1 (flow and RTL of commit 0e089b7) and from the
-bench at commit ad5f6f8, unless the row says otherwise. Timing is with ideal
+Figures are from runs place-1 (tile, flow and RTL of commit 0e089b7) and
+place-2 (top, the pin order of the commit that adds its record), and from the
+bench at commit ad5f6f8, as each row says. Timing is with ideal
 clocks, scan flops, 5% derates and 27 ps of uncertainty.
 
 | Target | Limit | Measured | Source |
@@ -31,13 +32,13 @@ clocks, scan flops, 5% derates and 27 ps of uncertainty.
 | Spine cells | about 15,000 planned, 30,000 ceiling | 26,156 after synthesis | place-1 |
 | Tile setup WNS at SS, placed | -44 ps or better | +27.3 ps | place-1 |
 | Merger loop slack at SS, placed | 0 ps or better | +165.7 ps | place-1 |
-| Top setup WNS at SS, placed | -44 ps or better | +103.0 ps | place-1 |
-| Top setup WNS at SS, global route | 0 ps or better | -132.3 ps on two port nets | place-1 |
-| Top global-route overflow | 0 | 0 | place-1 |
+| Top setup WNS at SS, placed | -44 ps or better | +135.9 ps | place-2 |
+| Top setup WNS at SS, global route | 0 ps or better | +116.5 ps (place-1 missed by 132.3 ps on two port nets) | place-2 |
+| Top global-route overflow | 0 | 0 | place-2 |
 | Tile utilization | 53% | 52.8% | place-1 |
 | Channel between tiles | at most 10 um | 8.31 um | place-1 |
 | SLVT share, each level | at most 35% | 0% | place-1 |
-| Early sign-off, both levels | no failure | SIGNOFF PARTIAL, no failure | place-1 |
+| Early sign-off, both levels | no failure | SIGNOFF PARTIAL, no failure | place-1 and CI |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | not measured, no clock tree | |
 | Static IR drop | 1% tile, 2% top, 3% flat | not measured | |
 | Hold at SS and FF | met | not repaired yet (-13.5 ps at the tile's inputs) | place-1 |

@@ -33,8 +33,13 @@ for instance in top.each_inst():
         width, height = sizes[instance.cell.name]
         box = pya.Box(0, 0, int(width / design.dbu), int(height / design.dbu))
         turned = box.transformed(pya.Trans(instance.trans.rot, instance.trans.is_mirror(), 0, 0))
-        place = instance.trans.disp
-        top.shapes(macro_layer).insert(turned.moved(place.x - turned.left, place.y - turned.bottom))
+        placed = instance.bbox()
+        # Take the placed outline where the macro cell has one, because a
+        # mirrored macro's origin does not stay at its lower left corner.
+        if placed.empty():
+            place = instance.trans.disp
+            placed = turned.moved(place.x - turned.left, place.y - turned.bottom)
+        top.shapes(macro_layer).insert(placed)
 view.add_missing_layers()
 
 # Show the outlines of the cells and macros, the M5 straps and the pins

@@ -9,9 +9,12 @@ set_wire_models
 file mkdir $build/reports
 
 # Fill every row
-# Plain fillers only, since decap cells added after routing can break spacing to wires.
+# Plain fillers only, since decap cells added after routing can break spacing
+# to wires. Each threshold flavour is offered, since a gap takes the flavour
+# of its neighbours.
 step "Filler cells"
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # Connect the supplies of the new cells

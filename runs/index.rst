@@ -17,8 +17,15 @@ place-1        top       placement     +103.0     0          +0.2      not route
 place-1        top       global route  -132.3     -196.4     not run   0            none   29,407  place-1
 place-2        top       placement     +135.9     0          -0.0      not routed   none   28,978  place-2
 place-2        top       global route  +116.5     0          not run   0            none   28,978  place-2
+tile-route-1   tile      clock tree    +12.5      0          +6.1      not routed   none   27,820  tile-route-1
+tile-route-1   tile      global route  +0.6       0          +6.5      0            none   27,981  tile-route-1
+tile-route-1   tile      route         +1.5       0          +2.3      0            0      27,981  tile-route-1
 =============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
 leave out the SRAMs and the tiles. The top's cells are the spine's. DRC is
 "none" where no detailed routing has run.
+
+The rows of tile-route-1 are timed with the built clock tree, propagated, and
+their hold at FF is after repair with a 10 ps margin. Its routed row is
+timed with the flow's own extraction, and its cells leave out the fillers.

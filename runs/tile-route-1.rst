@@ -42,8 +42,8 @@ Timing repair
 
 The SDC was read again with the tree built, so that the port budgets count
 from the mean register arrival, and setup and hold were repaired with both
-corners loaded and a hold margin of 10 ps. Most hold misses were on scan
-shift paths, the worst at SRAM A's write data (-79.1 ps at FF). The repair
+corners loaded and a hold margin of 10 ps. Before repair 2,660 endpoints
+missed hold, the worst at SRAM A's write data (-79.1 ps at FF). The repair
 inserted 3,930 hold buffers after the tree and 161 more at global route.
 
 =============================  ========  ========  ========  ========
@@ -68,9 +68,69 @@ Global routing ended with no overflow, the most used layer being M3 at
 Detailed routing
 ----------------
 
-ROUTE_RESULT
+Detailed routing on M1 to M5 ended clean after 62 minutes, most of it in the
+first three passes over the whole tile (about 13, 18 and 14 minutes)::
+
+    [INFO DRT-0199]   Number of violations = 10042.
+    [INFO DRT-0199]   Number of violations = 1709.
+    [INFO DRT-0199]   Number of violations = 1383.
+    [INFO DRT-0199]   Number of violations = 50.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:40:21, elapsed time = 01:02:11, memory = 9633.22 (MB), peak = 11951.82 (MB)
+
+The routed wires total 150,618 um (M2 31,583, M3 70,329, M4 33,017, M5
+15,687) with 260,143 vias, and nothing above M5. The antenna check found no
+violation, as the kit has no antenna rules. The final stage placed 192,827
+filler cells and wrote ``6_final.odb`` and ``6_final.def`` before
+extraction. Timed with the kit's extraction rules, the tile meets both
+corners, by a thin margin::
+
+    Extracted at slow: setup WNS 1.5 ps, TNS 0.0 ps, hold WNS 20.2 ps
+    Extracted at fast: setup WNS 226.9 ps, TNS 0.0 ps, hold WNS 2.3 ps
+
+The worst setup path runs from the ``sort_skip_expert`` input register into the
+drain's key register, and the worst hold path at FF from SRAM A's address
+register into SRAM A. The GDS was streamed from the final DEF with the
+platform's KLayout technology, written for the DEF's folder, in under a minute.
+The SRAM has no GDS in the kit and stays an empty cell::
+
+    [WARNING] LEF Cell 'fakeram_256x128' ignored. Matches GDS_ALLOW_EMPTY.
+
+=================  ===========
+Stage              Time (min)
+=================  ===========
+Clock tree         5
+Routing            68
+Fill, extraction   1.5
+GDS                0.7
+=================  ===========
+
+The pace of routing is the main finding of this run. The tree adds 625 clock
+buffers and the hold repair 4,091 buffers, so the tile has 27,981 cells at
+global route against 20,911 after placement, a third more, most of them small
+buffers beside the scan flops. Balancing the gated and free branches of the
+tree would cut both the hold buffers and the 143 ps spread.
 
 What failed or was not run
 --------------------------
 
-NOT_RUN
+The sign-off command was not run. The GDS was written at 12:00, and a full
+run could not end before the deadline, so none of the tile's sign-off items
+has a figure yet. ``signoff/edp_tile.toml`` already names the files that the
+new stages write (``1_synth.v``, ``6_final.odb`` and ``6_final.gds``), so it
+is unchanged. The skew and hold figures above are the flow's own, from one
+SPEF read at both corners.
+
+The first final stage stopped on ``DPL-0050`` (no fillers for the RVT rows),
+since it offered LVT fillers only. The fillers of all three flavours are now
+offered, and the second run passed.
+
+The hold count that ``flow/tile_cts.tcl`` prints counts only instances named
+``hold*`` (3,215), while the repair itself reports 3,930 inserted. The
+repair's own line is the one to trust.
+
+The input ``3_stitch.odb`` was rebuilt by make during the run, because
+``flow/scan_stitch.tcl`` had changed, and the tree stage ran again on it with
+the same figures. The layout picture is ``runs/edp_tile_route.png``.

@@ -7,20 +7,22 @@ derates and 27 ps of setup uncertainty, and with ideal clocks, because no
 clock tree is built yet. Hold is shown at FF before any hold repair. The SRAM
 has a typical timing view only, so every path through it is an estimate.
 
-=============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
-Run            Level     Stage         WNS (ps)   TNS (ps)   Hold FF   Overflow     DRC    Cells   Record
-=============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
-trial-w4       tile      synthesis     not timed  not timed  none      none         none   21,883  trial-synthesis
-trial-w2       tile      synthesis     not timed  not timed  none      none         none   19,664  trial-synthesis
-place-1        tile      placement     +27.3      0          -13.5     not routed   none   20,911  place-1
-place-1        top       placement     +103.0     0          +0.2      not routed   none   29,407  place-1
-place-1        top       global route  -132.3     -196.4     not run   0            none   29,407  place-1
-place-2        top       placement     +135.9     0          -0.0      not routed   none   28,978  place-2
-place-2        top       global route  +116.5     0          not run   0            none   28,978  place-2
-tile-route-1   tile      clock tree    +12.5      0          +6.1      not routed   none   27,820  tile-route-1
-tile-route-1   tile      global route  +0.6       0          +6.5      0            none   27,981  tile-route-1
-tile-route-1   tile      route         +1.5       0          +2.3      0            0      27,981  tile-route-1
-=============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
+===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
+Run              Level     Stage         WNS (ps)   TNS (ps)   Hold FF   Overflow     DRC    Cells   Record
+===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
+trial-w4         tile      synthesis     not timed  not timed  none      none         none   21,883  trial-synthesis
+trial-w2         tile      synthesis     not timed  not timed  none      none         none   19,664  trial-synthesis
+place-1          tile      placement     +27.3      0          -13.5     not routed   none   20,911  place-1
+place-1          top       placement     +103.0     0          +0.2      not routed   none   29,407  place-1
+place-1          top       global route  -132.3     -196.4     not run   0            none   29,407  place-1
+place-2          top       placement     +135.9     0          -0.0      not routed   none   28,978  place-2
+place-2          top       global route  +116.5     0          not run   0            none   28,978  place-2
+tile-route-1     tile      clock tree    +12.5      0          +6.1      not routed   none   27,820  tile-route-1
+tile-route-1     tile      global route  +0.6       0          +6.5      0            none   27,981  tile-route-1
+tile-route-1     tile      route         +1.5       0          +2.3      0            0      27,981  tile-route-1
+tile-signoff-1   tile      sign-off      +1.5       0          +2.3      none         0      26,124  tile-signoff-1
+tile-signoff-2   tile      sign-off      +1.5       0          +2.3      none         0      26,124  tile-signoff-1
+===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
 leave out the SRAMs and the tiles. The top's cells are the spine's. DRC is
@@ -29,3 +31,9 @@ leave out the SRAMs and the tiles. The top's cells are the spine's. DRC is
 The rows of tile-route-1 are timed with the built clock tree, propagated, and
 their hold at FF is after repair with a 10 ps margin. Its routed row is
 timed with the flow's own extraction, and its cells leave out the fillers.
+
+Runs tile-signoff-1 and tile-signoff-2 are the sign-off command's own
+figures, with its extraction, at every mode and corner. The first ended in
+FAIL on stale open items, two unlisted crossings and the unread test_mode of
+the tile. The second, with those mended, ended in SIGNOFF PASS and recorded
+its figures in ``runs/signoff.csv``.

@@ -44,3 +44,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains from the scan inputs to the scan outputs after placement"
+
+# Clock-domain crossings of the status sample
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_status_cross.toggle"]
+reason = "the toggle that marks a new status sample, synchronised into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status_cross.held"]
+to = ["u_ring.u_status_cross.ring_status"]
+reason = "the held status word, captured on the synchronised toggle's edge and still for 64 clk cycles"
+
+# The tile has no reset synchroniser, so it reads no test_mode.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's resets arrive synchronised from the spine, whose synchronisers take test_mode, and the port is kept so that every tile has the same test ports"

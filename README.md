@@ -10,10 +10,10 @@ mirrored pairs around a flat spine in the top `edp_slice`.
 
 ![The placed slice, run place-2](runs/edp_slice_place.png)
 
-The design is not signed off. Both levels are placed at 888.9 ps, and the
-tile is routed with its clock tree and streamed to GDS (run tile-route-1).
-The top's H-tree and clock tree, its routing, flat timing and the full
-sign-off runs are the next work.
+The design is not signed off. The tile partition `edp_tile` gives SIGNOFF
+PASS on its own (run tile-signoff-2, routed in run tile-route-1). The top is
+placed at 888.9 ps. Its H-tree and clock tree, its routing, flat timing and
+its full sign-off run are the next work.
 
 ## Status
 
@@ -41,11 +41,14 @@ clocks, scan flops, 5% derates and 27 ps of uncertainty.
 | Channel between tiles | at most 10 um | 8.31 um | place-1 |
 | SLVT share, each level | at most 35% | 0% | place-1 |
 | Early sign-off, both levels | no failure | SIGNOFF PARTIAL, no failure | place-1 and CI |
-| Tile setup and hold, routed, flow's extraction | 0 ps or better | +1.5 ps at SS, +2.3 ps hold at FF | tile-route-1 |
+| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-signoff-2 |
+| Tile setup and hold, sign-off extraction | 0 ps or better | +1.5 ps at SS, +2.3 ps hold at FF | tile-signoff-2 |
+| Tile static IR drop | 1% | 0.57% | tile-signoff-2 |
+| Tile power, workload | none set | 21.9 mW, 18.5 mW of it SRAMs (estimate) | tile-signoff-2 |
 | Tile router violations | 0 | 0 | tile-route-1 |
-| Tile clock arrival at SS | 250 ps target, 100 ps skew | 236 ps mean, 143.5 ps spread | tile-route-1 |
+| Tile clock arrival at SS | 250 ps target | 219.8 ps mean at the port registers, 78.4 ps skew | tile-signoff-2 |
 | Insertion delay, skew, tap spread over both levels | 595 ps, 100 ps, 20 ps | not measured, no top clock tree | |
-| Static IR drop | 1% tile, 2% top, 3% flat | not measured | |
+| Static IR drop, top and flat | 2% top, 3% flat | not measured | |
 | Hold buffers | under 8% of cell area | 4,091 buffers in the tile, area share not measured | tile-route-1 |
 
 Every open item of the sign-off command stands in `signoff/pending` with its

@@ -20,13 +20,13 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # M6 and M7 straps over the whole die
-# A pair every 5.4 um on each layer takes an eighth of M6 and almost a
-# quarter of M7.
-# At twice and four times that pitch the routed top dropped 6.2% of VDD from
-# the feed points to the tile pins, against its 2% share, and M6 and M7
-# carried most of that drop.
+# A pair every 5.4 um on M6 takes an eighth of its tracks. With M6 every
+# 10.8 um the routed top dropped 6.2% of VDD from the feed points to the
+# tile pins, against its 2% share.
+# M7 keeps a pair every 21.6 um, because a pair every 5.4 um took almost a
+# quarter of its tracks and tripled detailed routing for 0.14 points less drop.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M5 M6}
 # Space the V6 cuts at 78 nm, because pdngen's default array breaks the deck's via spacing.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}

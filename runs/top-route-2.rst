@@ -58,21 +58,30 @@ pass, against 12,979, 2,869, 2,242 and so on down to 3 in 66 minutes in run
 top-route-1::
 
   13933 2676 2188 1097 750 678 520 467 450 445 331 191 190 139 138 134
-  134 656 150 137 103 87 70 70 69 69 66 59 49 47
+  134 656 150 137 103 87 70 70 69 69 66 59 49 47 46 46 40 40 40 23 21
+  21 21 10 10 10 10 10
 
-Its first pass took an hour, and later passes about seven minutes each,
-about three times the time of run top-route-1. After 30 passes, four and a
-half hours in, 47 violations were left. The denser M6 and M7 straps and the
-via arrays at each of their crossings are the likely cause.
+The last ten were seven shorts on M2 and three rect-only markers on M6.
+The run was stopped with the session during its 45th pass, six and a half
+hours in, and wrote no database.
+
+Cause of the slow passes
+------------------------
+
+The first two passes took 40 and 44 minutes, and the later ones 2 to 16
+minutes each, against 66 minutes for the whole route of run top-route-1.
+From the tenth pass on, each pass took about as much processor time as
+elapsed time, so a few crowded regions held it on one thread. The pairs of
+M7 straps every 5.4 um of the denser grid take almost a quarter of the M7
+tracks, where the route put 116 mm of signal wire, and each crossing of an
+M6 and an M7 strap holds a V6 array. The M7 pitch goes back to 21.6 um in
+run top-route-3, which the trials of run top-grid-1 priced at 0.14 points
+more drop (2.13% against 1.99% of VDD from the feed points to the tile
+pins).
 
 Open
 ----
 
-* Detailed routing had not finished when this record was written, so the
-  ECO stage, the final stage, the GDS and the sign-off run of the rebuilt
-  top have not run. The next session restarts detailed routing from the
-  saved global route (``make top-route``) if this run is lost. If it does
-  not converge, the next grid to try has M6 and M7 pairs at 10.8 um with
-  wider straps, or fewer V6 cuts.
-* The layers that the detailed route gives the trunk and H-tree are not yet
-  checked on the rebuilt top.
+* This run has no routed database, so the ECO stage, the final stage, the
+  GDS and the sign-off run of the second pass did not run. Run top-route-3
+  rebuilds the top from the grid stage with the M7 pitch relaxed.

@@ -31,6 +31,8 @@ flat-timing-1    both      flat timing   +5.5       0          -13.7     none   
 tile-signoff-4   tile      sign-off      +1.5       0          +2.3      none         0      26,124  tile-signoff-1
 top-cts-2        top       clock tree    +9.4       0          +8.6      not routed   none   40,534  top-cts-2
 top-route-2      top       global route  +49.0      0          -2.7      0            none   41,251  top-route-2
+top-route-3      top       clock tree    +13.7      0          +6.2      not routed   none   36,721  top-route-3
+top-route-3      top       global route  +11.3      0          +3.2      0            none   37,708  top-route-3
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -62,4 +64,7 @@ Run tile-signoff-4 repeated the tile's sign-off with the installed command
 recorded figures. Run top-cts-2 rebuilt the top from synthesis with its scan
 segments ordered by clock leaf and the denser grid of the trials in
 top-grid-1, and top-route-2 routed it with the trunk and H-tree held to M6
-and M7. Its detailed route had not finished when this table was written.
+and M7. Its detailed route had not finished when this table was written. Its detailed route was stopped at 10 violations
+after 44 passes. Run top-route-3 rebuilt the top from the grid stage with
+the M7 straps at 21.6 um, and its detailed route stood at 25 violations
+after 49 passes when this table was written.

@@ -17,8 +17,10 @@ top-route-1), and its first sign-off run (top-signoff-1) and flat timing
 (flat-timing-1) found the misses listed below. The second pass, rebuilt from
 synthesis with scan chains ordered by clock leaf, a denser grid (trial run
 top-grid-1) and the trunk held to M6 and M7 (runs top-cts-2 and
-top-route-2), was in detailed routing when this was written, so its ECO
-stage, GDS and sign-off run are the next work. `signoff/pending` lists
+top-route-2), stalled in detailed routing. Run top-route-3 rebuilt it with
+the M7 straps at their first pitch, and its detailed route stood at 25
+violations after 49 passes when this was written, so its ECO stage, GDS and
+sign-off run are the next work. `signoff/pending` lists
 every open item with its figure.
 
 ![The routed slice, run top-route-1](runs/edp_slice_route.png)
@@ -55,8 +57,9 @@ timing has scan flops, 5% derates and 27 ps of setup uncertainty.
 | Channel between tiles | at most 10 um | 8.31 um | place-1 |
 | SLVT share, tile | at most 35% | 0.60% of cells | `scripts/check_cells.tcl` on tile-route-1 |
 | Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers | `scripts/check_cells.tcl` on tile-route-1 |
-| Top setup and hold at global route | 0 ps or better | +49.0 ps at SS, -2.7 ps hold at FF | top-route-2, 436520b |
-| Top global-route overflow | 0 | 0 | top-route-2, 436520b |
+| Top setup and hold at global route | 0 ps or better | +11.3 ps at SS, +3.2 ps hold at FF | top-route-3, 2251ea6 |
+| Top global-route overflow | 0 | 0 | top-route-3, 2251ea6 |
+| Top detailed-route violations, in progress | 0 | 25 after 49 passes, not ended | top-route-3, 2251ea6 |
 | Top spine scan hops across clock leaves | none set | 1,226 of 9,359, from 7,090 | top-cts-2, 436520b |
 | Top static drop, feed points to tile pins | 2% | 1.99% VDD, 1.35% VSS on the trial grid (first pass 6.19%) | top-grid-1 |
 | Top router violations | 0 | 3 rect-only markers at the clk pin | top-route-1, top-signoff-1 |

@@ -33,6 +33,7 @@ top-cts-2        top       clock tree    +9.4       0          +8.6      not rou
 top-route-2      top       global route  +49.0      0          -2.7      0            none   41,251  top-route-2
 top-route-3      top       clock tree    +13.7      0          +6.2      not routed   none   36,721  top-route-3
 top-route-3      top       global route  +11.3      0          +3.2      0            none   37,708  top-route-3
+top-route-4      top       route         not run    not run    not run   0            30     37,708  top-route-4
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -64,7 +65,11 @@ Run tile-signoff-4 repeated the tile's sign-off with the installed command
 recorded figures. Run top-cts-2 rebuilt the top from synthesis with its scan
 segments ordered by clock leaf and the denser grid of the trials in
 top-grid-1, and top-route-2 routed it with the trunk and H-tree held to M6
-and M7. Its detailed route had not finished when this table was written. Its detailed route was stopped at 10 violations
-after 44 passes. Run top-route-3 rebuilt the top from the grid stage with
+and M7. Its detailed route was stopped at 10
+violations after 44 passes. Run top-route-3 rebuilt the top from the grid stage with
 the M7 straps at 21.6 um, and its detailed route stood at 25 violations
-after 49 passes when this table was written.
+after 49 passes when it was stopped with the session. Run top-route-4
+routed the same global route with the detailed route capped at 22 passes
+and ended it at 30 violations, all but the three at the clk pin in one spot
+beside the act_rsp_data pins. Its row is not timed, since the route stage
+runs no timing, and its cells are those of the global route.

@@ -19,8 +19,10 @@ synthesis with scan chains ordered by clock leaf, a denser grid (trial run
 top-grid-1) and the trunk held to M6 and M7 (runs top-cts-2 and
 top-route-2), stalled in detailed routing. Run top-route-3 rebuilt it with
 the M7 straps at their first pitch, and its detailed route stood at 25
-violations after 49 passes when this was written, so its ECO stage, GDS and
-sign-off run are the next work. `signoff/pending` lists
+violations after 49 passes when it was stopped. Run top-route-4 capped the
+same route at 22 passes and ended it at 30 violations, which lie in one
+spot beside crowded `act_rsp_data` pins and at the clk pin. Its reroute of
+the marked nets, ECO stage, GDS and sign-off run are the next work. `signoff/pending` lists
 every open item with its figure.
 
 ![The routed slice, run top-route-1](runs/edp_slice_route.png)
@@ -59,7 +61,7 @@ timing has scan flops, 5% derates and 27 ps of setup uncertainty.
 | Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers | `scripts/check_cells.tcl` on tile-route-1 |
 | Top setup and hold at global route | 0 ps or better | +11.3 ps at SS, +3.2 ps hold at FF | top-route-3, 2251ea6 |
 | Top global-route overflow | 0 | 0 | top-route-3, 2251ea6 |
-| Top detailed-route violations, in progress | 0 | 25 after 49 passes, not ended | top-route-3, 2251ea6 |
+| Top detailed-route violations, second pass | 0 | 30 after 22 passes, before the reroute of marked nets | top-route-4, 07420c6 |
 | Top spine scan hops across clock leaves | none set | 1,226 of 9,359, from 7,090 | top-cts-2, 436520b |
 | Top static drop, feed points to tile pins | 2% | 1.99% VDD, 1.35% VSS on the trial grid (first pass 6.19%) | top-grid-1 |
 | Top router violations | 0 | 3 rect-only markers at the clk pin | top-route-1, top-signoff-1 |
@@ -73,7 +75,7 @@ timing has scan flops, 5% derates and 27 ps of setup uncertainty.
 | Insertion delay, clk pin to any flop | 595 ps | 499.2 ps at SS | flat-timing-1 |
 | Skew over both levels | 100 ps | 101.9 ps (not met) | flat-timing-1 |
 | SLVT share, top | at most 35% | 6.52% by area | `scripts/check_cells.tcl`, top-signoff-1 database |
-| Hold buffers, top | under 8% of cell area | 12.48%, 10,924 buffers (not met); 5.46%, 4,562 buffers at global route of the second pass | `scripts/check_cells.tcl`, top-signoff-1 database; count on the top-route-2 global route |
+| Hold buffers, top | under 8% of cell area | 12.48%, 10,924 buffers (not met); 6.90%, 5,679 buffers at global route of the third pass | `scripts/check_cells.tcl`, top-signoff-1 database and top-route-3 global route |
 | Static IR drop, flat | 3% | 6.65% VDD, 6.28% VSS (not met); 2.45% VDD, 1.88% VSS on the trial grid | `scripts/flat_ir.tcl`, top-signoff-1 database and top-grid-1 |
 | Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-1 database |
 

@@ -23,6 +23,15 @@ reroute. Report lines::
   [INFO DRT-0267] cpu time = 12:18:32, elapsed time = 02:21:58, memory = 22372.66 (MB)
   Unrouted 28 nets at 30 marked nets
 
+The reroute of the marked nets began with a full first pass of its own,
+which took 33 minutes over the whole die and left 273 violations. Report
+lines::
+
+  [INFO DRT-0199]   Number of violations = 273.
+  [INFO DRT-0267] cpu time = 04:12:48, elapsed time = 00:33:12, memory = 23426.86 (MB)
+
+Its later passes had not ended when this record was written.
+
 Where the markers lie
 ---------------------
 
@@ -38,8 +47,11 @@ each pin that falls on an M7 strap to the next free track. The pins that a
 strap pair displaces therefore pile up on adjacent tracks beside it. Bits
 165 to 174 sit on ten tracks in a row, 64 nm apart, and the bits before them
 0.19 to 0.26 um apart, against 0.21 um on average. The fix is to spread the
-pins over the free stretches of the edge only. It changes the floorplan, so
-the top is placed and routed again after it.
+pins over the free stretches of the edge only. A trial of that change on the
+saved grid database of run top-route-3 left 3 gaps under 0.1 um between
+adjacent north pins, against 94 with the current script. It changes the
+floorplan, so the top would be placed and routed again after it, and it is
+not yet in the flow.
 
 ============================  ==================  ==================
 Figure                        top-route-3         top-route-4

@@ -107,7 +107,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a planted fault), and the top's
-synthesis with its early sign-off. On commit fc1fcd6 it passed in 10
+synthesis with its early sign-off. On commit df08df5 it passed in 15
 minutes in a fresh clone on this machine's 15 cores, with an empty home
 folder, while the top's detailed routing ran beside it.
 

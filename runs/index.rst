@@ -34,6 +34,7 @@ top-route-2      top       global route  +49.0      0          -2.7      0      
 top-route-3      top       clock tree    +13.7      0          +6.2      not routed   none   36,721  top-route-3
 top-route-3      top       global route  +11.3      0          +3.2      0            none   37,708  top-route-3
 top-route-4      top       route         not run    not run    not run   0            30     37,708  top-route-4
+tile-signoff-5   tile      sign-off      +1.5       0          +2.3      none         0      26,124  tile-signoff-1
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -73,3 +74,9 @@ routed the same global route with the detailed route capped at 22 passes
 and ended it at 30 violations, all but the three at the clk pin in one spot
 beside the act_rsp_data pins. Its row is not timed, since the route stage
 runs no timing, and its cells are those of the global route.
+
+Run tile-signoff-5 rebuilt the tile from an empty build folder on commit
+7e58ccc and ran its sign-off again (6 cores, 10 minutes). The tile's flow
+repeated every earlier figure, its mean clock arrival included, and the
+command gave SIGNOFF PASS with the same recorded figures. The project's
+floorplan check and scan flush of the tile passed on the rebuilt database.

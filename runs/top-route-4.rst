@@ -42,7 +42,7 @@ below the top edge of the die (372.3 um). The nets there are the
 markers are the rect-only markers on M6 at the clk pin, which the ECO stage
 takes the rule off.
 
-The pin script spreads the 1,042 north pins evenly over the edge and moves
+The pin script spreads the 1,041 north pins evenly over the edge and moves
 each pin that falls on an M7 strap to the next free track. The pins that a
 strap pair displaces therefore pile up on adjacent tracks beside it. Bits
 165 to 174 sit on ten tracks in a row, 64 nm apart, and the bits before them

@@ -11,7 +11,7 @@ mirrored pairs around a flat spine in the top `edp_slice`.
 ![The slice after its clock tree stage, run top-cts-1](runs/edp_slice_cts.png)
 
 The design is not signed off. The tile partition `edp_tile` gives SIGNOFF
-PASS on its own (runs tile-signoff-2 to tile-signoff-4, routed in run
+PASS on its own (runs tile-signoff-2 to tile-signoff-5, routed in run
 tile-route-1). The top was routed to GDS once (runs top-cts-1 and
 top-route-1), and its first sign-off run (top-signoff-1) and flat timing
 (flat-timing-1) found the misses listed below. The second pass, rebuilt from
@@ -49,7 +49,7 @@ timing has scan flops, 5% derates and 27 ps of setup uncertainty.
 | Line and branch coverage, slice | 90% each | passes | `signoff --only coverage`, ad5f6f8 |
 | Tile cells | about 22,000 planned | 21,883 after synthesis | trial-synthesis, 0e089b7 |
 | Spine cells | about 15,000 planned, 30,000 ceiling | 26,156 after synthesis | place-1 |
-| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-signoff-4, 436520b |
+| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-signoff-5, 7e58ccc |
 | Tile setup and hold, sign-off extraction | 0 ps or better | +1.5 ps at SS, +2.3 ps hold at FF | tile-signoff-2 |
 | Tile static IR drop | 1% | 0.57% | tile-signoff-2 |
 | Tile power, workload | none set | 21.9 mW, 18.5 mW of it SRAMs (estimate) | tile-signoff-2 |
@@ -107,9 +107,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a planted fault), and the top's
-synthesis with its early sign-off. On commit df08df5 it passed in 15
+synthesis with its early sign-off. On commit 7e58ccc it passed in 6
 minutes in a fresh clone on this machine's 15 cores, with an empty home
-folder, while the top's detailed routing ran beside it.
+folder, while the tile's flow ran beside it.
 
 ## Building
 

@@ -114,8 +114,11 @@ foreach inst [$block getInsts] {
 puts "Unrouted $touched nets of new, resized or moved cells"
 
 # Route the changed nets
+# Stop after 20 passes, since the router's first pass here covers the whole
+# die and its stubborn last passes took up to half an hour each at the top
+# (runs top-route-3 and top-route-4). Any markers left stand in the report.
 step "Incremental routing"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
 write_db $build/5_eco.odb

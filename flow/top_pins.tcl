@@ -45,11 +45,7 @@ proc strap_intervals {layer_name vertical} {
     return $intervals
 }
 
-# Spread pins evenly along one edge, over its free stretches
-# The pins are spread over the free length only. Spread over the whole edge,
-# each pin that fell on a strap moved to the next free track, and up to ten
-# pins piled up beside each M7 strap, 64 nm apart, which the detailed router
-# could not clear (run top-route-4).
+# Spread pins evenly along one edge, each on the nearest free track
 proc spread_pins {names layer_name edge first last} {
     global tech die_width die_height pin_length
     global block
@@ -60,66 +56,17 @@ proc spread_pins {names layer_name edge first last} {
     set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
     set offset [ord::dbu_to_microns [lindex $tracks 0]]
     set pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
-
-    # Widen each strap by the keep-out and merge the overlaps
-    set margin [expr {$width / 2 + $pitch}]
-    set blocked {}
-    foreach interval [lsort -real -index 0 [strap_intervals $layer_name $vertical]] {
-        lassign $interval low high
-        set low [expr {$low - $margin}]
-        set high [expr {$high + $margin}]
-        if {[llength $blocked] > 0 && $low <= [lindex $blocked end 1]} {
-            set previous [lindex $blocked end]
-            lset blocked end [list [lindex $previous 0] [expr {max([lindex $previous 1], $high)}]]
-        } else {
-            lappend blocked [list $low $high]
-        }
-    }
-
-    # Find the free stretches between first and last
-    set stretches {}
-    set start $first
-    foreach interval $blocked {
-        lassign $interval low high
-        if {$low > $start} {
-            lappend stretches [list $start [expr {min($low, $last)}]]
-        }
-        set start [expr {max($start, $high)}]
-        if {$start >= $last} {
-            break
-        }
-    }
-    if {$start < $last} {
-        lappend stretches [list $start $last]
-    }
-    if {[llength $stretches] == 0} {
-        set stretches [list [list $first $last]]
-    }
-    set free 0.0
-    foreach stretch $stretches {
-        set free [expr {$free + [lindex $stretch 1] - [lindex $stretch 0]}]
-    }
-
-    # Place each pin at its share of the free length
-    set step [expr {$free / [llength $names]}]
-    set distance [expr {$step / 2.0}]
+    set blocked [strap_intervals $layer_name $vertical]
+    set step [expr {($last - $first) / [llength $names]}]
+    set position [expr {$first + $step / 2.0}]
     set taken {}
     foreach name $names {
-        set remaining $distance
-        foreach stretch $stretches {
-            lassign $stretch low high
-            if {$remaining <= $high - $low} {
-                break
-            }
-            set remaining [expr {$remaining - ($high - $low)}]
-        }
-        set position [expr {$low + $remaining}]
         set track [expr {$offset + $pitch * round(($position - $offset) / $pitch)}]
         while {1} {
             set clear 1
             foreach interval $blocked {
                 lassign $interval low high
-                if {$track > $low && $track < $high} {
+                if {$track + $width / 2 + $pitch > $low && $track - $width / 2 - $pitch < $high} {
                     set clear 0
                     break
                 }
@@ -137,10 +84,10 @@ proc spread_pins {names layer_name edge first last} {
         }
         set size [expr {$vertical ? [list $width $pin_length] : [list $pin_length $width]}]
         place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
-        set distance [expr {$distance + $step}]
+        set position [expr {$position + $step}]
     }
-    puts [format "Placed %d pins on the %s edge, %s, over %.1f um free from %.1f to %.1f um" \
-        [llength $names] $edge $layer_name $free $first $last]
+    puts [format "Placed %d pins on the %s edge, %s, from %.1f to %.1f um" \
+        [llength $names] $edge $layer_name $first $last]
 }
 
 # Fix the clock at the southwest corner

@@ -35,6 +35,8 @@ top-route-3      top       clock tree    +13.7      0          +6.2      not rou
 top-route-3      top       global route  +11.3      0          +3.2      0            none   37,708  top-route-3
 top-route-4      top       route         not run    not run    not run   0            30     37,708  top-route-4
 tile-signoff-5   tile      sign-off      +1.5       0          +2.3      none         0      26,124  tile-signoff-1
+top-route-5      top       global route  +2.3       0          -13.7     0            none   38,544  top-route-5
+top-route-5      top       route         not run    not run    not run   0            2,639  38,544  top-route-5
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -80,3 +82,9 @@ Run tile-signoff-5 rebuilt the tile from an empty build folder on commit
 repeated every earlier figure, its mean clock arrival included, and the
 command gave SIGNOFF PASS with the same recorded figures. The project's
 floorplan check and scan flush of the tile passed on the rebuilt database.
+
+Run top-route-5 rebuilt the top with its pins spread over the free
+stretches between the M7 straps. Its global route had no overflow but left
+hold misses at FF, and its detailed route stood at 2,639 violations after
+10 passes, against 206 in run top-route-3, when it was stopped. The pins
+went back to the even spread.

@@ -24,13 +24,18 @@ check_placement -verbose
 # Connect the supplies of the new cells
 # global_connect skips dont-touch cells, and the top's clock buffers are
 # dont-touch, so any supply pin still open is joined to its net by hand.
+# The database refuses that join on a dont-touch cell, so the mark is taken
+# off for the join and put back after it.
 global_connect
 set joined 0
 foreach inst [[ord::get_db_block] getInsts] {
     foreach term [$inst getITerms] {
         set type [[$term getMTerm] getSigType]
         if {[$term getNet] eq "NULL" && $type in {POWER GROUND}} {
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $term connect [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+            $inst setDoNotTouch $kept
             incr joined
         }
     }

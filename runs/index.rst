@@ -37,6 +37,8 @@ top-route-4      top       route         not run    not run    not run   0      
 tile-signoff-5   tile      sign-off      +1.5       0          +2.3      none         0      26,124  tile-signoff-1
 top-route-5      top       global route  +2.3       0          -13.7     0            none   38,544  top-route-5
 top-route-5      top       route         not run    not run    not run   0            2,639  38,544  top-route-5
+top-route-6      top       global route  +11.3      0          +3.2      0            none   37,708  top-route-6
+top-route-6      top       route         +9.2       0          -14.4     0            30     37,708  top-route-6
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -88,3 +90,9 @@ stretches between the M7 straps. Its global route had no overflow but left
 hold misses at FF, and its detailed route stood at 2,639 violations after
 10 passes, against 206 in run top-route-3, when it was stopped. The pins
 went back to the even spread.
+
+Run top-route-6 rebuilt the top from the grid stage with the even pin
+spread and repeated the global route of run top-route-3 and the capped
+route of run top-route-4 exactly. Its ECO stage failed in routing, so its
+final database, GDS and netlist were made from the route by hand. Its
+routed row is timed with the flow's extraction after fill, before any ECO.

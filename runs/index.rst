@@ -39,6 +39,8 @@ top-route-5      top       global route  +2.3       0          -13.7     0      
 top-route-5      top       route         not run    not run    not run   0            2,639  38,544  top-route-5
 top-route-6      top       global route  +11.3      0          +3.2      0            none   37,708  top-route-6
 top-route-6      top       route         +9.2       0          -14.4     0            30     37,708  top-route-6
+top-signoff-2    top       sign-off      -9.0       -18.4      -0.9      none         30     37,708  top-signoff-2
+flat-timing-2    both      flat timing   -11.8      -27.0      -7.7      none         none   none    flat-timing-2
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -96,3 +98,8 @@ spread and repeated the global route of run top-route-3 and the capped
 route of run top-route-4 exactly. Its ECO stage failed in routing, so its
 final database, GDS and netlist were made from the route by hand. Its
 routed row is timed with the flow's extraction after fill, before any ECO.
+
+Run top-signoff-2 is the sign-off command's full run on that database, with
+its own extraction, and ended in SIGNOFF FAIL. Run flat-timing-2 times both
+levels flat on the same netlists. Their figures and misses are in their
+records.

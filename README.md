@@ -12,20 +12,22 @@ mirrored pairs around a flat spine in the top `edp_slice`.
 
 The design is not signed off. The tile partition `edp_tile` gives SIGNOFF
 PASS on its own (runs tile-signoff-2 to tile-signoff-5, routed in run
-tile-route-1). The top was routed to GDS once (runs top-cts-1 and
-top-route-1), and its first sign-off run (top-signoff-1) and flat timing
-(flat-timing-1) found the misses listed below. The second pass, rebuilt from
-synthesis with scan chains ordered by clock leaf, a denser grid (trial run
-top-grid-1) and the trunk held to M6 and M7 (runs top-cts-2 and
-top-route-2), stalled in detailed routing. Run top-route-3 rebuilt it with
-the M7 straps at their first pitch, and its detailed route stood at 25
-violations after 49 passes when it was stopped. Run top-route-4 capped the
-same route at 22 passes and ended it at 30 violations, which lie in one
-spot beside crowded `act_rsp_data` pins and at the clk pin. Its reroute of
-the marked nets, ECO stage, GDS and sign-off run are the next work. `signoff/pending` lists
-every open item with its figure.
+tile-route-1). The top was routed to GDS in the first pass (runs top-cts-1
+and top-route-1), and its first sign-off run (top-signoff-1) and flat timing
+(flat-timing-1) found the misses listed below. The second pass rebuilt the
+top from synthesis with scan chains ordered by clock leaf, a denser grid
+(trial run top-grid-1) and the trunk held to M6 and M7 (runs top-cts-2 to
+top-route-4). Run top-route-6 took it to GDS with its detailed route capped
+at 22 passes, which leaves 30 violations, 27 of them beside crowded
+`act_rsp_data` pins. Its ECO stage failed in routing, so its final database
+was made from the route by hand, and `make top` stops at the ECO stage. Its
+full sign-off run (top-signoff-2) ended in SIGNOFF FAIL on LVS shorts at
+those markers, the markers themselves, small setup, hold and slew misses,
+and IR drop at the top. Spreading the pins over the free stretches between
+straps (run top-route-5) routed far worse and was dropped.
+`signoff/pending` lists every open item with its figure.
 
-![The routed slice, run top-route-1](runs/edp_slice_route.png)
+![The routed slice, run top-route-6](runs/edp_slice_route.png)
 
 ## RTL freeze
 
@@ -61,23 +63,24 @@ timing has scan flops, 5% derates and 27 ps of setup uncertainty.
 | Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers | `scripts/check_cells.tcl` on tile-route-1 |
 | Top setup and hold at global route | 0 ps or better | +11.3 ps at SS, +3.2 ps hold at FF | top-route-3, 2251ea6 |
 | Top global-route overflow | 0 | 0 | top-route-3, 2251ea6 |
-| Top detailed-route violations, second pass | 0 | 30 after 22 passes, before the reroute of marked nets | top-route-4, 07420c6 |
+| Top detailed-route violations, second pass | 0 | 30 after 22 passes | top-route-6, e42de77 |
 | Top spine scan hops across clock leaves | none set | 1,226 of 9,359, from 7,090 | top-cts-2, 436520b |
 | Top static drop, feed points to tile pins | 2% | 1.99% VDD, 1.35% VSS on the trial grid (first pass 6.19%) | top-grid-1 |
-| Top router violations | 0 | 3 rect-only markers at the clk pin | top-route-1, top-signoff-1 |
-| Top setup and hold, sign-off extraction | 0 ps or better | hold -12.2 ps at FF on 106 endpoints, removal -47.8 ps in shift | top-signoff-1 |
-| Top slew | 0.32 ns | 34 pins over at SS, worst 0.395 ns | top-signoff-1 |
-| Top sign-off command | SIGNOFF PASS | no verdict: 7 checks failed or open, drc, grid, levels, faults and record not reported | top-signoff-1 |
-| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-1 |
-| Flat setup at SS, func | 0 ps or better | +5.5 ps, inside a tile | flat-timing-1 |
-| Flat hold at FF, func and shift | 0 ps or better | -13.7 ps func, -29.7 ps shift | flat-timing-1 |
-| Tap arrival spread | 20 ps | 8.9 ps at SS | flat-timing-1 |
-| Insertion delay, clk pin to any flop | 595 ps | 499.2 ps at SS | flat-timing-1 |
-| Skew over both levels | 100 ps | 101.9 ps (not met) | flat-timing-1 |
-| SLVT share, top | at most 35% | 6.52% by area | `scripts/check_cells.tcl`, top-signoff-1 database |
-| Hold buffers, top | under 8% of cell area | 12.48%, 10,924 buffers (not met); 6.90%, 5,679 buffers at global route of the third pass | `scripts/check_cells.tcl`, top-signoff-1 database and top-route-3 global route |
-| Static IR drop, flat | 3% | 6.65% VDD, 6.28% VSS (not met); 2.45% VDD, 1.88% VSS on the trial grid | `scripts/flat_ir.tcl`, top-signoff-1 database and top-grid-1 |
-| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-1 database |
+| Top router violations | 0 | 30, 27 beside the `act_rsp_data` pins and 3 rect-only at the clk pin | top-signoff-2, a56479e |
+| Top setup and hold, sign-off extraction | 0 ps or better | setup -9.0 ps at SS on 3 endpoints, hold -0.9 ps at FF on 1, before any ECO | top-signoff-2 |
+| Top slew | 0.32 ns | 18 pins over at SS, worst 0.439 ns | top-signoff-2 |
+| Top sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass, LVS 10 shorts, open routing, ir, drc, slack, electrical | top-signoff-2, a56479e |
+| Top static IR drop, sign-off | 2% | 3.95% VDD, 3.65% VSS | top-signoff-2 |
+| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-2 |
+| Flat setup at SS, func | 0 ps or better | -11.8 ps on 3 input-port endpoints | flat-timing-2 |
+| Flat hold at FF, func and shift | 0 ps or better | -7.7 ps func, -2.9 ps shift, input ports only | flat-timing-2 |
+| Tap arrival spread | 20 ps | 1.0 ps at SS | flat-timing-2 |
+| Insertion delay, clk pin to any flop | 595 ps | 487.4 ps at SS, 520.3 ps late | flat-timing-2 |
+| Skew over both levels | 100 ps | 83.5 ps | flat-timing-2 |
+| SLVT share, top | at most 35% | 6.81% by area | `scripts/check_cells.tcl`, top-signoff-2 database |
+| Hold buffers, top | under 8% of cell area | 6.90%, 5,679 buffers | `scripts/check_cells.tcl`, top-signoff-2 database |
+| Static IR drop, flat | 3% | 3.18% VDD (not met), 2.66% VSS | `scripts/flat_ir.tcl`, top-signoff-2 database |
+| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-2 database |
 
 Every open item of the sign-off command and of the project's own checks
 stands in `signoff/pending` with its figure. Run records and the table of
@@ -95,6 +98,11 @@ runs are in `runs/`.
   both in RTL simulation, but the bench may not reach inside the design, and
   the mutant check runs it on a flattened netlist, so neither counts. That
   the queue cannot overflow rests on simulation alone.
+- The ECO stage fails at the top. After its repair, the incremental
+  global route leaves guides that miss pins on 5,431 nets, and the detailed
+  router stops with a segmentation fault (run top-route-6). `make top`
+  therefore stops at the ECO stage, and the top's final database of run
+  top-route-6 was made from the detailed route by hand.
 - The top's scan flush runs two-state, in Verilator. Icarus gave no verdict
   within 12 minutes at the top.
 

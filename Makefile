@@ -214,13 +214,13 @@ $(TOP)/5_1_groute.odb: $(STAMPS)/top-groute.sha
 	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_1_groute.log flow/top_groute.tcl
 top-route: $(TOP)/5_route.odb
 INPUTS_top-route := $(TOP)/5_1_groute.odb flow/top_droute.tcl flow/edp_slice.sdc $(COMMON)
-$(TOP)/5_route.odb: $(STAMPS)/top-route.sha
+$(TOP)/5_route.odb $(TOP)/5_route.spef &: $(STAMPS)/top-route.sha
 	@echo "== top detailed routing"
 	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_route.log flow/top_droute.tcl
 
 # Top, timing ECO on the extracted routing
 top-eco: $(TOP)/5_eco.odb
-INPUTS_top-eco := $(TOP)/5_route.odb flow/eco.tcl flow/edp_slice.sdc $(COMMON)
+INPUTS_top-eco := $(TOP)/5_route.odb $(TOP)/5_route.spef flow/eco.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/5_eco.odb: $(STAMPS)/top-eco.sha
 	@echo "== top timing ECO"
 	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_eco.log flow/eco.tcl

@@ -24,7 +24,16 @@ if {[check_antennas -report_file $build/reports/5_antenna_groute.rpt] > 0} {
 # with a full pass over the die that raised the count to 273 (run
 # top-route-4), so it is not done.
 step "Detailed routing"
-detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 22 -verbose 1
+# The router's own guide updates are saved with the wires, so that the ECO
+# stage's routing finds every wire inside its net's guides.
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 22 -save_guide_updates -verbose 1
 check_antennas -report_file $build/reports/5_antenna.rpt
 
 write_db $build/5_route.odb
+
+# Extract the routed wires for the ECO stage
+# The database is saved first, because extraction drops the router's patches.
+step "Extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_route.spef

@@ -218,15 +218,20 @@ foreach term $spine_sinks {
     $term connect $spine_net
 }
 
-# Route the trunk and H-tree at double width and spacing on M6 and M7
-# The tap nets to the tile pins are a few microns long and keep the default rule.
-create_ndr -name clock_double -spacing {M6:M7 *2} -width {M6:M7 *2}
-set rule [$block findNonDefaultRule clock_double]
+# Route the trunk and H-tree wide at double spacing on M6 and M7
+# The wires are three times the minimum width, because the DRC deck rejects
+# every even multiple of it (M6.W.3), which double width broke in run
+# top-signoff-2. At 160 nm, the next width of the LEF's width table, the port
+# nets overflowed M6 beside the H-tree at global routing (run top-route-8).
+# The tap nets to the tile pins are a few microns long and keep the default
+# rule.
+create_ndr -name clock_wide -spacing {M6:M7 *2} -width {M6:M7 *3}
+set rule [$block findNonDefaultRule clock_wide]
 foreach net [concat [list $clock_net] $tree_nets] {
     $net setNonDefaultRule $rule
     $net setSigType CLOCK
 }
-puts "Double-width rule on [expr {[llength $tree_nets] + 1}] trunk and H-tree nets"
+puts "Wide-wire rule on [expr {[llength $tree_nets] + 1}] trunk and H-tree nets"
 
 # Connect the new buffers' supplies
 global_connect

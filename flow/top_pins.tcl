@@ -46,11 +46,13 @@ proc strap_intervals {layer_name vertical} {
 }
 
 # Spread pins evenly along one edge, each on the nearest free track
-proc spread_pins {names layer_name edge first last} {
+proc spread_pins {names layer_name edge first last {width ""}} {
     global tech die_width die_height pin_length
     global block
     set layer [$tech findLayer $layer_name]
-    set width [ord::dbu_to_microns [$layer getWidth]]
+    if {$width eq ""} {
+        set width [ord::dbu_to_microns [$layer getWidth]]
+    }
     set vertical [expr {$edge in {top bottom}}]
     set grid [$block findTrackGrid $layer]
     set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
@@ -91,8 +93,10 @@ proc spread_pins {names layer_name edge first last} {
 }
 
 # Fix the clock at the southwest corner
-# The cluster clock spine ends there, and the trunk leaves on M6 towards the spine.
-spread_pins {clk} M6 left 0.5 1.5
+# The cluster clock spine ends there, and the trunk leaves on M6 towards the
+# spine. The pin is as wide as the trunk's 96 nm wire, because the wide wire
+# joined to a minimum-width pin broke the rect-only rule (run top-route-1).
+spread_pins {clk} M6 left 0.5 1.5 0.096
 
 # North edge: each half serves the tiles and south pins on its side, on M7
 # Key bits 0 to 255 feed the west tiles and 256 to 511 the east tiles, and

@@ -362,6 +362,22 @@ step "Repair hold"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 report_corner_timing "Repair"
 
+# Pad the port and hold buffers
+# Legalisation piled 600 of them into 8 x 7 um at the spine's northwest
+# corner beside the north pins, where detailed routing left 27 markers (run
+# top-route-6). One free site on each side spreads them. Three drew them
+# 80 um down the spine's edges, where the port nets then overflowed M6 at
+# global routing (run top-route-7). The padding is set on the database
+# instances, since get_cells does not find names with escaped brackets.
+set padded 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*/)?(hold|input)[0-9]+$} [$inst getName]]} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+}
+puts "Padded $padded port and hold buffers"
+
 # Legalise the repair
 # Hold buffers on the north and south port nets start near their pins over
 # the tiles, where no rows lie, so legalisation may move them far.

@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # trunk onto M4 and M5 (run top-route-1). The first global route therefore
 # runs before the SDC is read, with only the trunk and H-tree nets typed as
 # clocks, and the other tree nets get their type back before repair. The
-# double-width rule stays on the trunk and H-tree only.
+# wide-wire rule stays on the trunk and H-tree only.
 set block [ord::get_db_block]
 set tree_nets {}
 foreach inst [$block getInsts] {
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set rule [$block findNonDefaultRule clock_double]
+set rule [$block findNonDefaultRule clock_wide]
 set cleared 0
 set retyped {}
 foreach net [$block getNets] {
@@ -51,7 +51,7 @@ foreach net [$block getNets] {
         lappend retyped $net
     }
 }
-puts "Double width on [dict size $tree_nets] trunk and H-tree nets, rule taken off $cleared tree nets,\
+puts "Wide-wire rule on [dict size $tree_nets] trunk and H-tree nets, rule taken off $cleared tree nets,\
     [llength $retyped] other clock nets routed as signals"
 
 # Route globally
@@ -60,14 +60,17 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $build/reports/5_congestion.rpt
 
 # Give the other tree nets their clock type back and read the constraints
+# The wires are estimated first, because the SDC takes its port budgets'
+# reference register from the clock arrivals at the time it is read. Read
+# without wires, it took a register whose arrival later read 18 ps early, and
+# the input paths then read 18 ps better than in sign-off (run top-signoff-2).
 foreach net $retyped {
     $net setSigType CLOCK
 }
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc flow/$design.sdc
 set_propagated_clock [all_clocks]
-
-estimate_parasitics -global_routing
 report_corner_timing "Global routing"
 report_check_types -max_slew -max_capacitance -violators > $build/reports/5_groute_electrical.rpt
 
@@ -82,8 +85,17 @@ step "Repair at global routing"
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp
+# Repair setup with 5 ps to spare for the change from global to detailed routes.
+repair_timing -setup -skip_last_gasp -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+# Pad the port and hold buffers, as in the clock tree stage.
+set padded 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*/)?(hold|input)[0-9]+$} [$inst getName]]} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+}
 detailed_placement -max_displacement {3000 600}
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
 check_placement -verbose

@@ -194,8 +194,11 @@ specification. Read data that arrives with no request outstanding is dropped.
 Power
 -----
 
-Supply the slice at feed points on M9 at a 50 um pitch for each rail, which
-stand for the cluster's redistribution layer. The slice's static drop is held
+Supply the slice through 16 um pads on M9 at a 50 um pitch for each rail,
+which stand for the landings of the cluster's redistribution layer. The VSS
+pads sit half a pitch off the VDD pads in both directions, and each pad
+contacts the M9 straps of its rail under it. The ``[power]`` table of
+``signoff/edp_slice.toml`` lists the contact points. The slice's static drop is held
 to 3% per rail from those points to any cell, shared as 1% inside a tile and
 2% at the top level. Your drop above the feed points comes on top of that.
 

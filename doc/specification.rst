@@ -399,8 +399,12 @@ spine ends. A trunk runs from it to the H-tree root at the die centre, about
 the spine. The H-tree fans out from the root through branch and tap buffers in
 the spine to the four tiles' ``clk`` pins. A Tcl script finds the ``clk`` port
 and the tile pins in the floorplan, places the buffers and routes the tree on
-M6 and M7 with double width and spacing, and ``make`` regenerates it from the
-floorplan.
+M6 and M7 with wide wires at double spacing, and ``make`` regenerates it from
+the floorplan. The wires are 160 nm wide, five times the minimum width. The
+kit allows wide M6 and M7 wires only at the widths of its width table, 160 nm
+and up, and its DRC deck rejects every even multiple of the 32 nm minimum, so
+double width cannot be used. The ``clk`` pin is drawn 160 nm wide to match
+the trunk.
 
 =========================================  ==============  ===============
 Segment                                    Estimate at SS  Limit
@@ -443,9 +447,11 @@ Power
 The tile has M1 and M2 rails, M5 straps, and M4 and M5 over the SRAMs, with
 its supply pins on M5. The top has M1 and M2 rails and M5 straps in the
 spine, M6 and M7 straps over the whole die joined to the tiles' M5 pins, and a
-dense M8 and M9 mesh. The top is fed at points on M9 at a 50 um pitch for
-each rail, which stand for the cluster's redistribution layer. Each SRAM is
-counted at 3 mW.
+dense M8 and M9 mesh. The top is fed through 16 um pads on M9 at a 50 um
+pitch for each rail, which stand for the landings of the cluster's
+redistribution layer. The VSS pads sit half a pitch off the VDD pads in both
+directions, and each pad feeds the M9 straps of its rail under it. Each SRAM
+is counted at 3 mW.
 
 The M6 and M7 straps come in pairs every 5.4 um, and the M8 and M9 straps,
 1.6 um wide, in pairs every 5 um. With the M6 and M7 pairs at 10.8 and

@@ -365,15 +365,22 @@ puts [format "Top power: %.2f mW of top cells and 4 x %.2f mW of tiles in %d loa
     [expr {$sta_power * 1e3}] [expr {$tile(power,W) * 1e3}] $load_count [expr {$expected * 1e3}]]
 
 # Place the feed points on M9
-# A centred array at the feed pitch covers the die. Each point moves to the
-# nearest M9 strap of its rail, which is at most half the strap pitch away.
+# Each rail is fed by 16 um pads in a centred array at the feed pitch, the
+# VSS pads half a pitch off the VDD pads in both directions. A pad feeds
+# every M9 strap of its rail that lies under it, at points 2 um apart along
+# the strap, since a single point at each pad drew the whole pad's current
+# through one strap's width (run top-signoff-2).
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
+set pad_size 16.0
+set point_step 2.0
 set columns [expr {int($die_width / $feed_pitch)}]
 set rows [expr {int($die_height / $feed_pitch)}]
 set x_start [expr {($die_width - ($columns - 1) * $feed_pitch) / 2.0}]
 set y_start [expr {($die_height - ($rows - 1) * $feed_pitch) / 2.0}]
+set offset(VDD) {0.0 0.0}
+set offset(VSS) [list [expr {-$feed_pitch / 2.0}] [expr {$feed_pitch / 2.0}]]
 foreach net {VDD VSS} {
     set straps {}
     foreach wire [[$block findNet $net] getSWires] {
@@ -391,29 +398,53 @@ foreach net {VDD VSS} {
     set points $results/feed_$net.csv
     set file [open $points w]
     set count 0
+    set pads 0
+    lassign $offset($net) offset_x offset_y
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$x_start + $column * $feed_pitch}]
-            set y [expr {$y_start + $row * $feed_pitch}]
-            set best ""
+            set x [expr {$x_start + $column * $feed_pitch + $offset_x}]
+            set y [expr {$y_start + $row * $feed_pitch + $offset_y}]
+            set pad_left [expr {$x - $pad_size / 2.0}]
+            set pad_right [expr {$x + $pad_size / 2.0}]
+            set pad_bottom [expr {$y - $pad_size / 2.0}]
+            set pad_top [expr {$y + $pad_size / 2.0}]
+            set under 0
             foreach strap $straps {
                 lassign $strap left bottom right top
-                set snap_x [expr {min(max($x, $left), $right)}]
-                set snap_y [expr {min(max($y, $bottom), $top)}]
-                set distance [expr {abs($snap_x - $x) + abs($snap_y - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best_distance $distance
-                    set best [list [expr {($left + $right) / 2.0}] $snap_y [expr {min($right - $left, $top - $bottom)}]]
+                set vertical [expr {$top - $bottom >= $right - $left}]
+                # Take a strap that crosses the pad and lies inside it across its width
+                if {$vertical} {
+                    set inside [expr {$left >= $pad_left && $right <= $pad_right && $bottom <= $pad_bottom && $top >= $pad_top}]
+                } else {
+                    set inside [expr {$bottom >= $pad_bottom && $top <= $pad_top && $left <= $pad_left && $right >= $pad_right}]
                 }
+                if {!$inside} {
+                    continue
+                }
+                set size [expr {min($right - $left, $top - $bottom)}]
+                for {set along [expr {-$pad_size / 2.0 + $point_step / 2.0}]} {$along < $pad_size / 2.0} \
+                    {set along [expr {$along + $point_step}]} {
+                    if {$vertical} {
+                        set point_x [expr {($left + $right) / 2.0}]
+                        set point_y [expr {$y + $along}]
+                    } else {
+                        set point_x [expr {$x + $along}]
+                        set point_y [expr {($bottom + $top) / 2.0}]
+                    }
+                    puts $file [format "%.3f,%.3f,%.3f,%.3f" $point_x $point_y $size $voltage]
+                    incr count
+                }
+                incr under
             }
-            lassign $best snap_x snap_y size
-            puts $file [format "%.3f,%.3f,%.3f,%.3f" $snap_x $snap_y $size $voltage]
-            incr count
+            if {$under == 0} {
+                fail [format "no %s M9 strap lies under the pad at %.1f, %.1f um" $net $x $y]
+            }
+            incr pads
         }
     }
     close $file
-    puts [format "Feed points of %s: %d on M9, %d x %d at %.0f um pitch, first at %.1f, %.1f um" \
-        $net $count $columns $rows $feed_pitch $x_start $y_start]
+    puts [format "Feed points of %s: %d on M9 under %d pads of %.0f um, %d x %d at %.0f um pitch, first at %.1f, %.1f um" \
+        $net $count $pads $pad_size $columns $rows $feed_pitch [expr {$x_start + $offset_x}] [expr {$y_start + $offset_y}]]
 }
 
 # Analyse both rails from the feed points

@@ -9,8 +9,9 @@ import csv
 import sys
 
 folder = sys.argv[1] if len(sys.argv) > 1 else "build/targets/flat_ir"
-print("# Feed points on M9, a 4 x 7 array at a 50 um pitch centred on the die,")
-print("# each on the nearest M9 strap of its rail (written by scripts/power_sources.py).")
+print("# Feed pads of 16 um on M9, a 4 x 7 array for each rail at a 50 um pitch,")
+print("# the VSS pads half a pitch off the VDD pads. Each pad feeds the M9 straps")
+print("# of its rail under it at points 2 um apart (written by scripts/power_sources.py).")
 print("[power]")
 for net in ("VDD", "VSS"):
     with open(f"{folder}/feed_{net}.csv") as table:

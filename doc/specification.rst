@@ -400,11 +400,11 @@ the spine. The H-tree fans out from the root through branch and tap buffers in
 the spine to the four tiles' ``clk`` pins. A Tcl script finds the ``clk`` port
 and the tile pins in the floorplan, places the buffers and routes the tree on
 M6 and M7 with wide wires at double spacing, and ``make`` regenerates it from
-the floorplan. The wires are 160 nm wide, five times the minimum width. The
-kit allows wide M6 and M7 wires only at the widths of its width table, 160 nm
-and up, and its DRC deck rejects every even multiple of the 32 nm minimum, so
-double width cannot be used. The ``clk`` pin is drawn 160 nm wide to match
-the trunk.
+the floorplan. The wires are 96 nm wide, three times the minimum width,
+because the kit's DRC deck rejects every even multiple of the 32 nm minimum,
+so double width cannot be used. Wires of 160 nm, the next width in the
+LEF's width table, took the tracks of the port nets beside the H-tree. The
+``clk`` pin is drawn 96 nm wide to match the trunk.
 
 =========================================  ==============  ===============
 Segment                                    Estimate at SS  Limit

@@ -41,6 +41,9 @@ top-route-6      top       global route  +11.3      0          +3.2      0      
 top-route-6      top       route         +9.2       0          -14.4     0            30     37,708  top-route-6
 top-signoff-2    top       sign-off      -9.0       -18.4      -0.9      none         30     37,708  top-signoff-2
 flat-timing-2    both      flat timing   -11.8      -27.0      -7.7      none         none   none    flat-timing-2
+top-route-7      top       global route  -24.6      -38.3      -25.8     72           none   none    top-route-7
+top-route-8A     top       global route  -18.9      -41.1      -35.7     53           none   none    top-route-8
+top-route-8B     top       global route  -73.4      -105.8     -27.1     136          none   none    top-route-8
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -103,3 +106,9 @@ Run top-signoff-2 is the sign-off command's full run on that database, with
 its own extraction, and ended in SIGNOFF FAIL. Run flat-timing-2 times both
 levels flat on the same netlists. Their figures and misses are in their
 records.
+
+Runs top-route-7 and top-route-8 tried the 160 nm clock rule, a wider clk
+pin and padded port and hold buffers, and were stopped in their global
+routing stages. Their rows show the global route before repair, timed with
+the SDC read after the wire estimate, as sign-off reads it. The 160 nm rule
+caused the overflow, so the clock wires went to 96 nm.

@@ -74,10 +74,14 @@ if {$hold_worst < $hold_margin} {
 report_corner_timing "Repair"
 puts "Repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
 
-# Legalise the new cells, with the old ones held in place
+# Legalise the new and resized cells, with the others held in place
+# A resized cell moves too, since two cells held in place after upsizing
+# overlapped their neighbours and stopped the final stage (run top-route-9).
 # The port and hold buffers keep the padding of the earlier stages.
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -96,29 +100,98 @@ foreach inst [$block getInsts] {
 }
 
 # Take the wires off every net whose pins changed or moved
-set touched 0
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
+    lappend changed $inst
+}
+
+# Take the wires off the nets of one instance's pins
+proc unroute_pins {inst} {
+    set count 0
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr touched
+            incr count
+        }
+    }
+    return $count
+}
+set touched 0
+foreach inst $changed {
+    incr touched [unroute_pins $inst]
+}
+puts "Unrouted $touched nets of [llength $changed] new, resized or moved cells"
+
+# Route the changed nets
+global_route -end_incremental
+
+# Take the wires off the nets of the changed cells' neighbours
+# With the old wires standing, the router can find a pin of an old cell
+# without an access point and stop (DRT-1231). The guides of these nets
+# stay, so they are routed again in place. In run top-route-9 this did not
+# prevent the stop, which came at a flop elsewhere, and the 1,200 nets
+# routed again among the standing wires stuck at 1,116 violations, so the
+# stage does not yet serve the top.
+set margin [ord::microns_to_dbu 1.0]
+set boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+set unrouted 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+        lassign $area left bottom right top
+        if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+            incr neighbours
+            incr unrouted [unroute_pins $inst]
+            break
         }
     }
 }
-puts "Unrouted $touched nets of new, resized or moved cells"
+puts "Unrouted $unrouted more nets of $neighbours cells within 1 um of them"
 
-# Route the changed nets
-# Stop after 20 passes, since the router's first pass here covers the whole
-# die and its stubborn last passes took up to half an hour each at the top
-# (runs top-route-3 and top-route-4). Any markers left stand in the report.
+# Route in detail, clearing any pin that still has no access point
+# Stop after 20 passes, since the router's stubborn last passes took up to
+# half an hour each at the top (runs top-route-3 and top-route-4). Any
+# markers left stand in the report. On DRT-1231 the pin's cell and its
+# neighbours lose their wires, and the route starts again, three times at most.
 step "Incremental routing"
-global_route -end_incremental
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 20 -save_guide_updates -verbose 1
+set attempt 1
+while {[catch {tee -variable route_log [list detailed_route -output_drc $build/reports/5_eco_drc.rpt \
+    -droute_end_iter 20 -save_guide_updates -verbose 1]} message]} {
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error "detailed routing stopped: $message"
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "detailed routing stopped at $pin_name, whose cell is not found"
+    }
+    puts "No access point at $pin_name, routing its cell's nets again"
+    incr attempt
+    set unrouted [unroute_pins $inst]
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {![[$other getMaster] isBlock] && [$near xMax] > [$box xMin] - $margin && [$near xMin] < [$box xMax] + $margin
+            && [$near yMax] > [$box yMin] - $margin && [$near yMin] < [$box yMax] + $margin} {
+            incr unrouted [unroute_pins $other]
+        }
+    }
+    puts "Unrouted $unrouted nets, attempt $attempt"
+}
 
 write_db $build/5_eco.odb

@@ -44,6 +44,8 @@ flat-timing-2    both      flat timing   -11.8      -27.0      -7.7      none   
 top-route-7      top       global route  -24.6      -38.3      -25.8     72           none   none    top-route-7
 top-route-8A     top       global route  -18.9      -41.1      -35.7     53           none   none    top-route-8
 top-route-8B     top       global route  -73.4      -105.8     -27.1     136          none   none    top-route-8
+top-route-9      top       global route  +18.2      0          +3.7      0            none   37,362  top-route-9
+top-route-9      top       route         -17.6      -18.1      -2.6      0            0      37,362  top-route-9
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -112,3 +114,9 @@ pin and padded port and hold buffers, and were stopped in their global
 routing stages. Their rows show the global route before repair, timed with
 the SDC read after the wire estimate, as sign-off reads it. The 160 nm rule
 caused the overflow, so the clock wires went to 96 nm.
+
+Run top-route-9 rebuilt the top with 96 nm clock wires and one site of
+padding on the port and hold buffers. Its detailed route ended clean after
+seven passes. Its route row is timed with the flow's extraction before any
+ECO, with the SDC read after the parasitics. The ECO stage's routing stuck
+at 1,116 violations, so the final database was made from the route by hand.

@@ -46,6 +46,8 @@ top-route-8A     top       global route  -18.9      -41.1      -35.7     53     
 top-route-8B     top       global route  -73.4      -105.8     -27.1     136          none   none    top-route-8
 top-route-9      top       global route  +18.2      0          +3.7      0            none   37,362  top-route-9
 top-route-9      top       route         -17.6      -18.1      -2.6      0            0      37,362  top-route-9
+top-signoff-3    top       sign-off      -17.5      -17.8      -2.8      none         0      37,362  top-signoff-3
+flat-timing-3    both      flat timing   -21.6      -26.0      -5.5      none         none   none    flat-timing-3
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -120,3 +122,10 @@ padding on the port and hold buffers. Its detailed route ended clean after
 seven passes. Its route row is timed with the flow's extraction before any
 ECO, with the SDC read after the parasitics. The ECO stage's routing stuck
 at 1,116 violations, so the final database was made from the route by hand.
+
+Run top-signoff-3 is the sign-off command's full run on the top of run
+top-route-9. It found no router marker, LVS short or judged DRC marker, and
+ended in SIGNOFF FAIL on the unrepaired setup, hold and slew misses, on
+rows of ``signoff/pending`` that no longer failed, and on IR drop read with
+the tiles drawn at their centre rows. Run flat-timing-3 times both levels
+flat on the same netlists.

@@ -12,22 +12,19 @@ mirrored pairs around a flat spine in the top `edp_slice`.
 
 The design is not signed off. The tile partition `edp_tile` gives SIGNOFF
 PASS on its own (runs tile-signoff-2 to tile-signoff-5, routed in run
-tile-route-1). The top was routed to GDS in the first pass (runs top-cts-1
-and top-route-1), and its first sign-off run (top-signoff-1) and flat timing
-(flat-timing-1) found the misses listed below. The second pass rebuilt the
-top from synthesis with scan chains ordered by clock leaf, a denser grid
-(trial run top-grid-1) and the trunk held to M6 and M7 (runs top-cts-2 to
-top-route-4). Run top-route-6 took it to GDS with its detailed route capped
-at 22 passes, which leaves 30 violations, 27 of them beside crowded
-`act_rsp_data` pins. Its ECO stage failed in routing, so its final database
-was made from the route by hand, and `make top` stops at the ECO stage. Its
-full sign-off run (top-signoff-2) ended in SIGNOFF FAIL on LVS shorts at
-those markers, the markers themselves, small setup, hold and slew misses,
-and IR drop at the top. Spreading the pins over the free stretches between
-straps (run top-route-5) routed far worse and was dropped.
-`signoff/pending` lists every open item with its figure.
+tile-route-1). The top's third pass (run top-route-9) padded the port and
+hold buffers, which had piled into the spine's corners, and routed the
+trunk and H-tree at 96 nm, since double width breaks the deck's width rule.
+Its detailed route ended clean after seven passes, and its sign-off run
+(top-signoff-3) found no router marker and no short or open in LVS. The ECO stage
+still fails in its routing, so the final database, GDS and netlist were
+made from the route by hand, and `make top` does not yet give a usable top.
+The setup, hold and slew misses that the ECO stage would repair stand open,
+and the command's IR check reads the tiles' current as drawn at the middle
+of their supply pins (a `tool:` row, with the project's flat drop check
+standing in). `signoff/pending` lists every open item with its figure.
 
-![The routed slice, run top-route-6](runs/edp_slice_route.png)
+![The routed slice, run top-route-9](runs/edp_slice_route.png)
 
 ## RTL freeze
 
@@ -61,26 +58,26 @@ timing has scan flops, 5% derates and 27 ps of setup uncertainty.
 | Channel between tiles | at most 10 um | 8.31 um | place-1 |
 | SLVT share, tile | at most 35% | 0.60% of cells | `scripts/check_cells.tcl` on tile-route-1 |
 | Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers | `scripts/check_cells.tcl` on tile-route-1 |
-| Top setup and hold at global route | 0 ps or better | +11.3 ps at SS, +3.2 ps hold at FF | top-route-3, 2251ea6 |
-| Top global-route overflow | 0 | 0 | top-route-3, 2251ea6 |
-| Top detailed-route violations, second pass | 0 | 30 after 22 passes | top-route-6, e42de77 |
+| Top setup and hold at global route | 0 ps or better | +18.2 ps at SS, +3.7 ps hold at FF, after repair | top-route-9, aa6b8c3 |
+| Top global-route overflow | 0 | 0 | top-route-9, aa6b8c3 |
+| Top detailed-route violations | 0 | 0 after 7 passes | top-route-9, aa6b8c3 |
 | Top spine scan hops across clock leaves | none set | 1,226 of 9,359, from 7,090 | top-cts-2, 436520b |
-| Top static drop, feed points to tile pins | 2% | 1.99% VDD, 1.35% VSS on the trial grid (first pass 6.19%) | top-grid-1 |
-| Top router violations | 0 | 30, 27 beside the `act_rsp_data` pins and 3 rect-only at the clk pin | top-signoff-2, a56479e |
-| Top setup and hold, sign-off extraction | 0 ps or better | setup -9.0 ps at SS on 3 endpoints, hold -0.9 ps at FF on 1, before any ECO | top-signoff-2 |
-| Top slew | 0.32 ns | 18 pins over at SS, worst 0.439 ns | top-signoff-2 |
-| Top sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass, LVS 10 shorts, open routing, ir, drc, slack, electrical | top-signoff-2, a56479e |
-| Top static IR drop, sign-off | 2% | 3.95% VDD, 3.65% VSS | top-signoff-2 |
-| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-2 |
-| Flat setup at SS, func | 0 ps or better | -11.8 ps on 3 input-port endpoints | flat-timing-2 |
-| Flat hold at FF, func and shift | 0 ps or better | -7.7 ps func, -2.9 ps shift, input ports only | flat-timing-2 |
-| Tap arrival spread | 20 ps | 1.0 ps at SS | flat-timing-2 |
-| Insertion delay, clk pin to any flop | 595 ps | 487.4 ps at SS, 520.3 ps late | flat-timing-2 |
-| Skew over both levels | 100 ps | 83.5 ps | flat-timing-2 |
-| SLVT share, top | at most 35% | 6.81% by area | `scripts/check_cells.tcl`, top-signoff-2 database |
-| Hold buffers, top | under 8% of cell area | 6.90%, 5,679 buffers | `scripts/check_cells.tcl`, top-signoff-2 database |
-| Static IR drop, flat | 3% | 3.18% VDD (not met), 2.66% VSS | `scripts/flat_ir.tcl`, top-signoff-2 database |
-| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-2 database |
+| Top static drop, feed pads to tile pins | 2% | 1.53% VDD, 1.97% VSS, by `scripts/flat_ir.tcl` | top-signoff-3 database |
+| Top router violations, sign-off | 0 | 0 | top-signoff-3, b463c16 |
+| Top setup and hold, sign-off extraction | 0 ps or better | setup -17.5 ps at SS on 2 endpoints, hold -2.8 ps at FF on 3, before any ECO | top-signoff-3 |
+| Top slew | 0.32 ns | 24 pins over at SS, worst 0.530 ns | top-signoff-3 |
+| Top sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass, open slack, electrical and ir (`tool:`), no router, LVS or DRC miss | top-signoff-3, b463c16 |
+| Top static IR drop, sign-off | 2% | 3.05% VDD, 3.60% VSS, tiles drawn at their centre rows (`tool:` row) | top-signoff-3 |
+| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-3 |
+| Flat setup at SS, func | 0 ps or better | -21.6 ps on 2 input-port endpoints | flat-timing-3 |
+| Flat hold at FF, func and shift | 0 ps or better | -5.5 ps func, -3.5 ps shift, input ports only | flat-timing-3 |
+| Tap arrival spread | 20 ps | 1.4 ps at SS | flat-timing-3 |
+| Insertion delay, clk pin to any flop | 595 ps | 486.8 ps at SS, 519.8 ps late | flat-timing-3 |
+| Skew over both levels | 100 ps | 82.0 ps | flat-timing-3 |
+| SLVT share, top | at most 35% | 6.85% by area | `scripts/check_cells.tcl`, top-signoff-3 database |
+| Hold buffers, top | under 8% of cell area | 6.52%, 5,346 buffers | `scripts/check_cells.tcl`, top-signoff-3 database |
+| Static IR drop, flat | 3% | 1.99% VDD, 2.50% VSS | `scripts/flat_ir.tcl`, top-signoff-3 database |
+| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-3 database |
 
 Every open item of the sign-off command and of the project's own checks
 stands in `signoff/pending` with its figure. Run records and the table of
@@ -98,11 +95,19 @@ runs are in `runs/`.
   both in RTL simulation, but the bench may not reach inside the design, and
   the mutant check runs it on a flattened netlist, so neither counts. That
   the queue cannot overflow rests on simulation alone.
-- The ECO stage fails at the top. After its repair, the incremental
-  global route leaves guides that miss pins on 5,431 nets, and the detailed
-  router stops with a segmentation fault (run top-route-6). `make top`
-  therefore stops at the ECO stage, and the top's final database of run
-  top-route-6 was made from the detailed route by hand.
+- The ECO stage fails at the top. With the route stage's SPEF it no
+  longer loses pins across thousands of nets, but its detailed route first
+  stopped with DRT-1231 on an untouched flop's pin, and after its retry the
+  1,200 nets that it routed again among the standing wires stuck at 1,116
+  violations (run top-route-9). Its database then stopped the final stage
+  on two upsized cells held in place, which the stage now lets move,
+  untested. `make top` therefore does not yet give a usable top, and the
+  final database of run top-route-9 was made from the clean route by hand.
+- The sign-off command's IR check draws each tile's power at the middle of
+  its supply pins, so the top's share reads 3.05% of VDD and 3.60% of VSS
+  against 2%. The project's flat check, which draws the tile's current
+  along its pins by the tile's own power map, reads 1.53% and 1.97%. This
+  stands as a `tool:` row in `signoff/pending`.
 - The top's scan flush runs two-state, in Verilator. Icarus gave no verdict
   within 12 minutes at the top.
 
@@ -124,7 +129,7 @@ folder.
 | Command | Result |
 |---|---|
 | `make tile` | Tile synthesis to GDS, its netlist, and its LEF and per-corner Liberty views |
-| `make top` | Top synthesis, floorplan, scan, H-tree and clock trees, routing, timing ECO and GDS |
+| `make top` | Top synthesis, floorplan, scan, H-tree and clock trees, routing, timing ECO and GDS (the ECO stage fails, see the known weaknesses) |
 | `make signoff` | Both levels to GDS, then `scripts/signoff.sh`: the sign-off command at each level and the project's own checks |
 | `make images` | Layout pictures of both levels |
 | `make early` | Early sign-off of both levels |

@@ -120,7 +120,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a planted fault), and the top's
-synthesis with its early sign-off. On commit f5e3b37 it passed in 6
+synthesis with its early sign-off. On commit 1268a3b it passed in 10
 minutes in a fresh clone on this machine's 15 cores, with an empty home
 folder.
 

@@ -48,6 +48,7 @@ top-route-9      top       global route  +18.2      0          +3.7      0      
 top-route-9      top       route         -17.6      -18.1      -2.6      0            0      37,362  top-route-9
 top-signoff-3    top       sign-off      -17.5      -17.8      -2.8      none         0      37,362  top-signoff-3
 flat-timing-3    both      flat timing   -21.6      -26.0      -5.5      none         none   none    flat-timing-3
+top-vt-1         top       route         +12.0      0          -1.0      0            0      37,362  top-vt-1
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -129,3 +130,7 @@ ended in SIGNOFF FAIL on the unrepaired setup, hold and slew misses, on
 rows of ``signoff/pending`` that no longer failed, and on IR drop read with
 the tiles drawn at their centre rows. Run flat-timing-3 times both levels
 flat on the same netlists.
+
+Run top-vt-1 is a trial of swaps between flavours on the route of run
+top-route-9, timed with the flow's extraction. Its database was not
+written.

@@ -49,6 +49,7 @@ top-route-9      top       route         -17.6      -18.1      -2.6      0      
 top-signoff-3    top       sign-off      -17.5      -17.8      -2.8      none         0      37,362  top-signoff-3
 flat-timing-3    both      flat timing   -21.6      -26.0      -5.5      none         none   none    flat-timing-3
 top-vt-1         top       route         +12.0      0          -1.0      0            0      37,362  top-vt-1
+top-eco-1        top       ECO route     +12.0      0          +2.2      0            159    37,362  top-eco-1
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -134,3 +135,7 @@ flat on the same netlists.
 Run top-vt-1 is a trial of swaps between flavours on the route of run
 top-route-9, timed with the flow's extraction. Its database was not
 written.
+
+Run top-eco-1 is a trial of the ECO stage without its sweep of the changed
+cells' neighbours. Its timing is the repair's, before routing, and its
+route stuck at 159 violations.

@@ -101,8 +101,10 @@ runs are in `runs/`.
   1,200 nets that it routed again among the standing wires stuck at 1,116
   violations (run top-route-9). Its database then stopped the final stage
   on two upsized cells held in place, which the stage now lets move,
-  untested. `make top` therefore does not yet give a usable top, and the
-  final database of run top-route-9 was made from the clean route by hand.
+  untested. Without the sweep of neighbours the route still stuck, at 159
+  violations (trial run top-eco-1). `make top` therefore does not yet give
+  a usable top, and the final database of run top-route-9 was made from the
+  clean route by hand.
 - The sign-off command's IR check draws each tile's power at the middle of
   its supply pins, so the top's share reads 3.05% of VDD and 3.60% of VSS
   against 2%. The project's flat check, which draws the tile's current

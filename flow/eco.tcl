@@ -3,7 +3,7 @@
 # Repair the hold and setup misses that the extracted wires show
 # The route stage repairs on global-route estimates. This stage reads the
 # routed wires' parasitics, repairs what they still miss at each corner, and
-# routes only the nets that the repair touched. With nothing to repair it
+# routes the die again inside the saved guides. With nothing to repair it
 # writes the database unchanged.
 source flow/load.tcl
 read_db $build/5_route.odb
@@ -34,10 +34,12 @@ set load_misses [sta::max_capacitance_violation_count]
 puts "Routed: $slew_misses slew and $load_misses load misses"
 
 # Stop here when both corners meet with the margins below
-# The margins of 2 ps cover the difference between this extraction and the
-# sign-off command's own.
-set setup_margin 2e-12
-set hold_margin 2e-12
+# The margins of 6 ps cover the difference between this extraction and the
+# sign-off command's own (about 1 ps), the wires' change when the die is
+# routed again, and flat timing, which read the input ports' hold 2.7 ps and
+# their setup 4 ps worse than the top alone (run flat-timing-3).
+set setup_margin 6e-12
+set hold_margin 6e-12
 if {$hold_worst >= $hold_margin && $setup_worst >= $setup_margin && $slew_misses == 0 && $load_misses == 0} {
     puts "Nothing to repair"
     write_db $build/5_eco.odb
@@ -66,10 +68,10 @@ if {$slew_misses > 0 || $load_misses > 0} {
     repair_design -slew_margin 10 -cap_margin 10
 }
 if {$setup_worst < $setup_margin} {
-    repair_timing -setup -skip_last_gasp -setup_margin 2
+    repair_timing -setup -skip_last_gasp -setup_margin 6
 }
 if {$hold_worst < $hold_margin} {
-    repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 }
 report_corner_timing "Repair"
 puts "Repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
@@ -128,70 +130,28 @@ foreach inst $changed {
 }
 puts "Unrouted $touched nets of [llength $changed] new, resized or moved cells"
 
-# Route the changed nets
+# Give the changed nets new guides
 global_route -end_incremental
 
-# Take the wires off the nets of the changed cells' neighbours
-# With the old wires standing, the router can find a pin of an old cell
-# without an access point and stop (DRT-1231). The guides of these nets
-# stay, so they are routed again in place. In run top-route-9 this did not
-# prevent the stop, which came at a flop elsewhere, and the 1,200 nets
-# routed again among the standing wires stuck at 1,116 violations, so the
-# stage does not yet serve the top.
-set margin [ord::microns_to_dbu 1.0]
-set boxes {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set neighbours 0
-set unrouted 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach area $boxes {
-        lassign $area left bottom right top
-        if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
-            incr neighbours
-            incr unrouted [unroute_pins $inst]
-            break
-        }
+# Take the wires off every other signal net, keeping the guides
+# Routing the changed nets alone among the standing wires did not converge at
+# the top. It stopped on a pin without an access point (DRT-1231), and with the
+# neighbours' wires cleared it stuck at 1,116 markers after 20 passes (run
+# top-route-9). The whole die is therefore routed again inside the guides that
+# the route stage saved, which the new nets' guides join.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
 }
-puts "Unrouted $unrouted more nets of $neighbours cells within 1 um of them"
+puts "Unrouted the other $cleared nets"
 
-# Route in detail, clearing any pin that still has no access point
-# Stop after 20 passes, since the router's stubborn last passes took up to
-# half an hour each at the top (runs top-route-3 and top-route-4). Any
-# markers left stand in the report. On DRT-1231 the pin's cell and its
-# neighbours lose their wires, and the route starts again, three times at most.
-step "Incremental routing"
-set attempt 1
-while {[catch {tee -variable route_log [list detailed_route -output_drc $build/reports/5_eco_drc.rpt \
-    -droute_end_iter 20 -save_guide_updates -verbose 1]} message]} {
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-        error "detailed routing stopped: $message"
-    }
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "detailed routing stopped at $pin_name, whose cell is not found"
-    }
-    puts "No access point at $pin_name, routing its cell's nets again"
-    incr attempt
-    set unrouted [unroute_pins $inst]
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if {![[$other getMaster] isBlock] && [$near xMax] > [$box xMin] - $margin && [$near xMin] < [$box xMax] + $margin
-            && [$near yMax] > [$box yMin] - $margin && [$near yMin] < [$box yMax] + $margin} {
-            incr unrouted [unroute_pins $other]
-        }
-    }
-    puts "Unrouted $unrouted nets, attempt $attempt"
-}
+# Route in detail
+# Stop after 22 passes, as the route stage does. Any markers left stand in
+# the report.
+step "Detailed routing"
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 22 -verbose 1
 
 write_db $build/5_eco.odb

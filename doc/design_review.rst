@@ -7,6 +7,7 @@ recomputed its budgets and reported only faults that they could show with a
 failing case. The plan was then fixed, and rows DR-1 to DR-12 keep the result.
 Rows DR-13 to DR-18 came later, from a second reading of the plan and the
 requirements, and each gives how the design as now specified answers it.
+Row DR-19 came from the routed top and changed the plan's pin placement.
 
 Serious marks a wrong result, a hang, or a rate or budget that the plan could
 not meet in ordinary operation. Moderate marks a rate or margin lost in a
@@ -205,3 +206,15 @@ that covers each row. The run records in ``runs/`` give the figures.
        keys, 320 cycles of writes, against the longest skip of 256 cycles
        plus the signal's round trip.
      - bench run test=hot_expert
+   * - DR-19
+     - moderate
+     - With the north pins spread along the whole edge, about 500 port nets
+       from pins over the tiles enter the spine across its side edges, where
+       M6 is the one horizontal layer free over a tile. Routing took 493
+       port nets over twice their bounding box, up to 7.5 times, which left
+       24 port nets over the 0.32 ns slew limit and two key bits 17.5 ps
+       short of setup at SS.
+     - Every north and south pin stands over the spine, on M7 and M5 by
+       turns, in bit order, so that each net drops straight to its register.
+     - run top-pins-1 at global route, and the routed top of run
+       top-route-10

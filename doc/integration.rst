@@ -88,8 +88,12 @@ that each output drives 4 fF. In ``shift`` every port has 4 ns in and out.
      - in, out
      - 40% of the period
 
-North and south pins are on M7, spread along the whole edge. The ``clk`` pin
-sits at the southwest corner, where the cluster clock spine ends.
+The north and south pins stand over the spine, within the 59 um between
+x = 81.5 um and x = 140.5 um, on M7 and M5 by turns at an average pitch of
+113 nm on each layer. Bring those buses to the slice on M5 and M7 from
+directly north and south, because a bus that arrives along the edge has no
+horizontal layer below M6 over the tiles. The ``clk`` pin sits at the
+southwest corner, where the cluster clock spine ends.
 
 Clock
 -----

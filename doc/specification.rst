@@ -380,15 +380,24 @@ Spine width  M7 tracks   M5 tracks   Long vertical nets
 
 At 40 um the row data, the clock trunk and the M7 power straps would take
 nearly every M7 track, and the key lanes would have to share M5 with the
-spine's own routing. At 60 um the spine's M7 carries the row data and the
-clock. The key lanes of the north tiles may run over the inner halves of those
-tiles on M7. The global-route congestion of the top decides.
+spine's own routing. At 60 um the spine's M7 and M5 carry the row data, the
+key lanes and the clock.
+
+The north and south pins all stand over the spine, between 81.5 um and
+140.5 um, on M7 and M5 by turns. Pins spread over the tiles would reach the
+spine only across its side edges, where M6 is the one horizontal layer free
+over a tile. With the pins spread along the whole edge, 493 port nets routed
+more than twice their bounding box there, and the slice missed its slew limit
+at 24 port nets and its setup budget on two key bits (run top-route-9). Over
+the spine, global routing used 23% less wire and left 27 ps more setup slack
+(run top-pins-1). The pins lie in bit order, west to east: key bits 0 to
+255, row data 0 to 255, the controls, row data 256 to 511 and key bits 256
+to 511. The south edge follows the same order.
 
 The channel between the tiles is 8 um, within the 10 um limit. It carries
 the west-edge nets (about 90) into the spine on M6, which has 125 tracks in
-8 um, or they cross the west tiles on M6. North and south pins are on M7, and
-on M5 within the spine, spread along the whole edge. Signals route on M1 to
-M7, and M8 and M9 carry power only.
+8 um, or they cross the west tiles on M6. Signals route on M1 to M7, and M8
+and M9 carry power only.
 
 Clock tree
 ----------

@@ -98,24 +98,45 @@ proc spread_pins {names layer_name edge first last {width ""}} {
 # joined to a minimum-width pin broke the rect-only rule (run top-route-1).
 spread_pins {clk} M6 left 0.5 1.5 0.096
 
-# North edge: each half serves the tiles and south pins on its side, on M7
-# Key bits 0 to 255 feed the west tiles and 256 to 511 the east tiles, and
-# the row data of bits 0 to 255 leaves by the south pins west of the spine.
-# Each half therefore carries its own key and row-data bits, so that no
-# register sits on the far side of the spine from its pin. The row data has
-# the tighter budget, so it lies next to the spine and the keys outside it.
+# Split a list of pins between two layers by turns
+proc alternate {names} {
+    set upper {}
+    set lower {}
+    foreach name $names {
+        if {[llength $upper] <= [llength $lower]} {
+            lappend upper $name
+        } else {
+            lappend lower $name
+        }
+    }
+    return [list $upper $lower]
+}
+
+# North edge: every pin over the spine, on M7 and M5 by turns
+# Pins over the tiles reach the spine only across its side edges on M6, and
+# with the pins spread along the whole edge 493 port nets routed more than
+# twice their bounding box there (run top-route-9). Over the spine each net
+# drops straight to its register. Key bits 0 to 255 feed the west tiles and
+# 256 to 511 the east tiles, and the row data of bits 0 to 255 leaves by the
+# south pins west of the middle, so each half carries its own bits.
 set data [bus_bits act_rsp_data 512]
 set keys [bus_bits key_data 512]
 set controls [concat key_valid key_ready act_req_valid [bus_bits act_req_addr 13] act_rsp_valid]
 set north [concat [lrange $keys 0 255] [lrange $data 0 255] $controls \
     [lrange $data 256 end] [lrange $keys 256 end]]
-spread_pins $north M7 top 1.0 [expr {$die_width - 1.0}]
+set spine_west 81.5
+set spine_east [expr {$die_width - 81.5}]
+lassign [alternate $north] upper lower
+spread_pins $upper M7 top $spine_west $spine_east
+spread_pins $lower M5 top $spine_west $spine_east
 
-# South edge: expert writes and kept counts, on M7, the controls in the middle
+# South edge: expert writes and kept counts over the spine, the controls in the middle
 set data [bus_bits exp_wr_data 512]
 set writes [concat [lrange $data 0 255] exp_wr_valid [bus_bits exp_wr_addr 16] \
     count_valid [bus_bits count_expert 6] [bus_bits count_kept 9] [lrange $data 256 end]]
-spread_pins $writes M7 bottom 1.0 [expr {$die_width - 1.0}]
+lassign [alternate $writes] upper lower
+spread_pins $upper M7 bottom $spine_west $spine_east
+spread_pins $lower M5 bottom $spine_west $spine_east
 
 # West edge: ring, resets and test, on M6 over the west tiles around the channel
 set west [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data 32] \

@@ -21,7 +21,8 @@ proc bus_bits {name width} {
 
 # Find the free intervals of one layer along an edge
 # A track is free when no supply wire on the layer crosses the edge strip
-# within a track pitch of it.
+# within two track pitches of it. One pitch left an M5 pin 48 nm from a
+# 120 nm strap, which the wide-wire spacing rule rejects (run top-route-10).
 proc strap_intervals {layer_name vertical} {
     global block
     set intervals {}
@@ -68,7 +69,7 @@ proc spread_pins {names layer_name edge first last {width ""}} {
             set clear 1
             foreach interval $blocked {
                 lassign $interval low high
-                if {$track + $width / 2 + $pitch > $low && $track - $width / 2 - $pitch < $high} {
+                if {$track + $width / 2 + 2 * $pitch > $low && $track - $width / 2 - 2 * $pitch < $high} {
                     set clear 0
                     break
                 }

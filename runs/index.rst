@@ -50,6 +50,7 @@ top-signoff-3    top       sign-off      -17.5      -17.8      -2.8      none   
 flat-timing-3    both      flat timing   -21.6      -26.0      -5.5      none         none   none    flat-timing-3
 top-vt-1         top       route         +12.0      0          -1.0      0            0      37,362  top-vt-1
 top-eco-1        top       ECO route     +12.0      0          +2.2      0            159    37,362  top-eco-1
+top-eco-2        top       ECO repair    +12.0      0          +6.0      0            none   37,428  top-eco-2
 top-pins-1       top       global route  +45.6      0          +4.0      0            none   33,518  top-pins-1
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
@@ -144,3 +145,7 @@ route stuck at 159 violations.
 Run top-pins-1 is a trial of the top from its power grid to global route
 with every north and south pin over the spine, in a scratch folder with 6
 threads. Its figures are after the global-route repair.
+
+Run top-eco-2 is the ECO stage that routes the whole die again, on the
+route of run top-route-9. Its figures are the repair's, before routing, and
+it was stopped in its second routing pass.

@@ -216,5 +216,5 @@ that covers each row. The run records in ``runs/`` give the figures.
        short of setup at SS.
      - Every north and south pin stands over the spine, on M7 and M5 by
        turns, in bit order, so that each net drops straight to its register.
-     - run top-pins-1 at global route, and the routed top of run
-       top-route-10
+     - run top-pins-1 at global route, and the routed tops of runs
+       top-route-10 and top-route-11

@@ -52,6 +52,8 @@ top-vt-1         top       route         +12.0      0          -1.0      0      
 top-eco-1        top       ECO route     +12.0      0          +2.2      0            159    37,362  top-eco-1
 top-eco-2        top       ECO repair    +12.0      0          +6.0      0            none   37,428  top-eco-2
 top-pins-1       top       global route  +45.6      0          +4.0      0            none   33,518  top-pins-1
+top-route-10     top       global route  +45.6      0          +4.0      0            none   33,518  top-route-10
+top-route-10     top       route         +60.0      0          -9.7      0            1      33,518  top-route-10
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -149,3 +151,6 @@ threads. Its figures are after the global-route repair.
 Run top-eco-2 is the ECO stage that routes the whole die again, on the
 route of run top-route-9. Its figures are the repair's, before routing, and
 it was stopped in its second routing pass.
+
+Run top-route-10 is the first build with the pins over the spine. Its routed
+row is timed with the flow's extraction, and it was stopped in its ECO stage.

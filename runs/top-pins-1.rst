@@ -45,8 +45,8 @@ Spine cells after repair                37,362            33,518
 
 The change moves the burden of bringing 1,041 north nets to a 59 um span
 onto the neighbours' routing, which the integration notes now state. The
-scratch run used 6 threads, and the build repeats it at 8 with the same
-scripts, so the build's figures differ slightly.
+build's run top-route-10, at 8 threads, repeated these global-route figures
+exactly.
 
 Not done in this run: detailed routing, extraction and sign-off. The build
-run that follows (top-route-10) takes the change to GDS.
+runs that follow (top-route-10 and top-route-11) take the change to GDS.

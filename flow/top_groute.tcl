@@ -75,10 +75,12 @@ report_corner_timing "Global routing"
 report_check_types -max_slew -max_capacitance -violators > $build/reports/5_groute_electrical.rpt
 
 # Repair slew, load and timing on the global routes
-# The hold margin is 20 ps here, because hold at FF read 14 ps worse on the
-# detailed routes than on the global routes, at input ports whose buffers
-# stand beside their pins (run top-route-10). Buffers on the west port nets
-# start over the tiles, where no rows lie, so legalisation may move them far.
+# The hold margin is 5 ps here. Hold at FF read 14 ps worse on the detailed
+# routes at input ports (run top-route-10), but a 20 ps margin put 11,094
+# endpoints under repair, which had not finished its first pass after 10
+# minutes (run top-route-11). The ECO stage repairs the rest on the routed
+# wires. Buffers on the west port nets start over the tiles, where no rows
+# lie, so legalisation may move them far.
 step "Repair at global routing"
 # Nets that repair and legalisation change are routed again with the clock
 # layers of M4 to M7, as in the ECO stage.
@@ -87,7 +89,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 # Repair setup with 5 ps to spare for the change from global to detailed routes.
 repair_timing -setup -skip_last_gasp -setup_margin 5
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 # Pad the port and hold buffers, as in the clock tree stage.
 set padded 0
 foreach inst [$block getInsts] {

@@ -54,6 +54,11 @@ top-eco-2        top       ECO repair    +12.0      0          +6.0      0      
 top-pins-1       top       global route  +45.6      0          +4.0      0            none   33,518  top-pins-1
 top-route-10     top       global route  +45.6      0          +4.0      0            none   33,518  top-route-10
 top-route-10     top       route         +60.0      0          -9.7      0            1      33,518  top-route-10
+top-route-11     top       global route  +44.0      0          +4.4      0            none   36,229  top-route-11
+top-route-11     top       route         +62.7      0          -3.9      0            0      36,229  top-route-11
+top-route-11     top       ECO route     +63.9      0          +3.8      0            0      36,324  top-route-11
+top-signoff-4    top       sign-off      +58.6      0          +3.8      none         0      36,324  top-signoff-4
+flat-timing-4    both      flat timing   +5.5       0          +1.0      none         none   none    flat-timing-4
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -154,3 +159,8 @@ it was stopped in its second routing pass.
 
 Run top-route-10 is the first build with the pins over the spine. Its routed
 row is timed with the flow's extraction, and it was stopped in its ECO stage.
+
+Run top-route-11 is the first top that ``make top`` built unattended, its
+ECO included. Its ECO row is timed with the final stage's extraction. Run
+top-signoff-4 is the sign-off command's run on it, and flat-timing-4 times
+both levels flat on the same netlists.

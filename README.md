@@ -12,19 +12,19 @@ mirrored pairs around a flat spine in the top `edp_slice`.
 
 The design is not signed off. The tile partition `edp_tile` gives SIGNOFF
 PASS on its own (runs tile-signoff-2 to tile-signoff-5, routed in run
-tile-route-1). The top's third pass (run top-route-9) padded the port and
-hold buffers, which had piled into the spine's corners, and routed the
-trunk and H-tree at 96 nm, since double width breaks the deck's width rule.
-Its detailed route ended clean after seven passes, and its sign-off run
-(top-signoff-3) found no router marker and no short or open in LVS. The ECO stage
-still fails in its routing, so the final database, GDS and netlist were
-made from the route by hand, and `make top` does not yet give a usable top.
-The setup, hold and slew misses that the ECO stage would repair stand open,
-and the command's IR check reads the tiles' current as drawn at the middle
-of their supply pins (a `tool:` row, with the project's flat drop check
-standing in). `signoff/pending` lists every open item with its figure.
+tile-route-1). The top's north and south pins now stand over the spine
+(DR-19), which took 24% of the wire out of the top and closed the port
+paths. `make top` builds the top to GDS unattended, its ECO stage included,
+which repairs on the routed wires and routes the whole die again (run
+top-route-11). Its sign-off run (top-signoff-4) meets setup and hold at
+every mode and corner and finds no router, DRC or LVS miss. It ends in
+SIGNOFF FAIL on 44 data pins and 9 spine clock pins over their slew limits,
+and on IR drop read with the tiles' current drawn at the middle of their
+supply pins (a `tool:` row, with the project's flat drop check standing in).
+Flat timing and every project check pass. `signoff/pending` lists every open
+item with its figure.
 
-![The routed slice, run top-route-9](runs/edp_slice_route.png)
+![The routed slice, run top-route-11](runs/edp_slice_route.png)
 
 ## RTL freeze
 
@@ -58,26 +58,27 @@ timing has scan flops, 5% derates and 27 ps of setup uncertainty.
 | Channel between tiles | at most 10 um | 8.31 um | place-1 |
 | SLVT share, tile | at most 35% | 0.60% of cells | `scripts/check_cells.tcl` on tile-route-1 |
 | Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers | `scripts/check_cells.tcl` on tile-route-1 |
-| Top setup and hold at global route | 0 ps or better | +18.2 ps at SS, +3.7 ps hold at FF, after repair | top-route-9, aa6b8c3 |
-| Top global-route overflow | 0 | 0 | top-route-9, aa6b8c3 |
-| Top detailed-route violations | 0 | 0 after 7 passes | top-route-9, aa6b8c3 |
+| Top setup and hold at global route | 0 ps or better | +44.0 ps at SS, +4.4 ps hold at FF, after repair | top-route-11, 35e5033 |
+| Top global-route overflow | 0 | 0 | top-route-11, 35e5033 |
+| Top detailed-route violations | 0 | 0 after 7 passes, 0 after the ECO's 5 | top-route-11, 35e5033 |
 | Top spine scan hops across clock leaves | none set | 1,226 of 9,359, from 7,090 | top-cts-2, 436520b |
-| Top static drop, feed pads to tile pins | 2% | 1.53% VDD, 1.97% VSS, by `scripts/flat_ir.tcl` | top-signoff-3 database |
-| Top router violations, sign-off | 0 | 0 | top-signoff-3, b463c16 |
-| Top setup and hold, sign-off extraction | 0 ps or better | setup -17.5 ps at SS on 2 endpoints, hold -2.8 ps at FF on 3, before any ECO | top-signoff-3 |
-| Top slew | 0.32 ns | 24 pins over at SS, worst 0.530 ns | top-signoff-3 |
-| Top sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass, open slack, electrical and ir (`tool:`), no router, LVS or DRC miss | top-signoff-3, b463c16 |
-| Top static IR drop, sign-off | 2% | 3.05% VDD, 3.60% VSS, tiles drawn at their centre rows (`tool:` row) | top-signoff-3 |
-| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-3 |
-| Flat setup at SS, func | 0 ps or better | -21.6 ps on 2 input-port endpoints | flat-timing-3 |
-| Flat hold at FF, func and shift | 0 ps or better | -5.5 ps func, -3.5 ps shift, input ports only | flat-timing-3 |
-| Tap arrival spread | 20 ps | 1.4 ps at SS | flat-timing-3 |
-| Insertion delay, clk pin to any flop | 595 ps | 486.8 ps at SS, 519.8 ps late | flat-timing-3 |
-| Skew over both levels | 100 ps | 82.0 ps | flat-timing-3 |
-| SLVT share, top | at most 35% | 6.85% by area | `scripts/check_cells.tcl`, top-signoff-3 database |
-| Hold buffers, top | under 8% of cell area | 6.52%, 5,346 buffers | `scripts/check_cells.tcl`, top-signoff-3 database |
-| Static IR drop, flat | 3% | 1.99% VDD, 2.50% VSS | `scripts/flat_ir.tcl`, top-signoff-3 database |
-| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-3 database |
+| Top static drop, feed pads to tile pins | 2% | 1.53% VDD, 1.96% VSS, by `scripts/flat_ir.tcl` | top-signoff-4 database |
+| Top router violations, sign-off | 0 | 0 | top-signoff-4, 35e5033 |
+| Top setup and hold, sign-off extraction | 0 ps or better | +58.6 ps setup, +3.8 ps hold | top-signoff-4 |
+| Top slew | 0.32 ns | 44 pins over at SS, worst 0.357 ns | top-signoff-4 |
+| Top clock slew | 60 ps | 9 spine clock pins over at TT, worst 66.9 ps | top-signoff-4 |
+| Top sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass, open electrical, clocks and ir (`tool:`), no router, LVS or DRC miss | top-signoff-4, 35e5033 |
+| Top static IR drop, sign-off | 2% | 3.05% VDD, 3.59% VSS, tiles drawn at their centre rows (`tool:` row) | top-signoff-4 |
+| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-4 |
+| Flat setup at SS, func | 0 ps or better | +5.5 ps, inside a tile | flat-timing-4 |
+| Flat hold at FF, func and shift | 0 ps or better | +1.0 ps func, +2.3 ps shift | flat-timing-4 |
+| Tap arrival spread | 20 ps | 0.8 ps at SS | flat-timing-4 |
+| Insertion delay, clk pin to any flop | 595 ps | 484.6 ps at SS, 517.4 ps late | flat-timing-4 |
+| Skew over both levels | 100 ps | 79.2 ps | flat-timing-4 |
+| SLVT share, top | at most 35% | 6.92% by area | `scripts/check_cells.tcl`, top-signoff-4 database |
+| Hold buffers, top | under 8% of cell area | 5.42%, 4,396 buffers | `scripts/check_cells.tcl`, top-signoff-4 database |
+| Static IR drop, flat | 3% | 1.99% VDD, 2.48% VSS | `scripts/flat_ir.tcl`, top-signoff-4 database |
+| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-4 database |
 
 Every open item of the sign-off command and of the project's own checks
 stands in `signoff/pending` with its figure. Run records and the table of
@@ -95,20 +96,20 @@ runs are in `runs/`.
   both in RTL simulation, but the bench may not reach inside the design, and
   the mutant check runs it on a flattened netlist, so neither counts. That
   the queue cannot overflow rests on simulation alone.
-- The ECO stage fails at the top. With the route stage's SPEF it no
-  longer loses pins across thousands of nets, but its detailed route first
-  stopped with DRT-1231 on an untouched flop's pin, and after its retry the
-  1,200 nets that it routed again among the standing wires stuck at 1,116
-  violations (run top-route-9). Its database then stopped the final stage
-  on two upsized cells held in place, which the stage now lets move,
-  untested. Without the sweep of neighbours the route still stuck, at 159
-  violations (trial run top-eco-1). `make top` therefore does not yet give
-  a usable top, and the final database of run top-route-9 was made from the
-  clean route by hand.
+- The ECO stage routes the whole die again after any repair, which costs
+  about 30 minutes at the top. That route moved the slew of the spine's
+  count logic, so sign-off found 44 data pins over the limit where the
+  flow's extraction found none after the repair, and 9 spine clock pins
+  over 60 ps at TT (run top-signoff-4). Neither was repaired.
+- The flat hold margin at FF is 1.0 ps, and the top's hold at FF in
+  sign-off 3.8 ps.
+- The north and south pins stand in a 59 um span over the spine, 1,041 of
+  them on the north edge, so the neighbours must bring those buses in from
+  directly north and south.
 - The sign-off command's IR check draws each tile's power at the middle of
-  its supply pins, so the top's share reads 3.05% of VDD and 3.60% of VSS
+  its supply pins, so the top's share reads 3.05% of VDD and 3.59% of VSS
   against 2%. The project's flat check, which draws the tile's current
-  along its pins by the tile's own power map, reads 1.53% and 1.97%. This
+  along its pins by the tile's own power map, reads 1.53% and 1.96%. This
   stands as a `tool:` row in `signoff/pending`.
 - The top's scan flush runs two-state, in Verilator. Icarus gave no verdict
   within 12 minutes at the top.
@@ -131,7 +132,7 @@ folder.
 | Command | Result |
 |---|---|
 | `make tile` | Tile synthesis to GDS, its netlist, and its LEF and per-corner Liberty views |
-| `make top` | Top synthesis, floorplan, scan, H-tree and clock trees, routing, timing ECO and GDS (the ECO stage fails, see the known weaknesses) |
+| `make top` | Top synthesis, floorplan, scan, H-tree and clock trees, routing, timing ECO and GDS |
 | `make signoff` | Both levels to GDS, then `scripts/signoff.sh`: the sign-off command at each level and the project's own checks |
 | `make images` | Layout pictures of both levels |
 | `make early` | Early sign-off of both levels |

@@ -20,6 +20,12 @@ set block [ord::get_db_block]
 # port budgets' reference register from the clock arrivals at the time it is
 # read.
 step "Routed timing"
+# Estimate every net from placement first, then read the extraction over it.
+# Nets that the repair changes then fall back to the placement estimate. With
+# no estimate, the timer gave them wire-load models, which read one scan hop's
+# net at 10.5 fF for the 3.9 fF routed, and the hold it lost to a slew buffer
+# stayed hidden until sign-off (run top-route-13).
+estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $build/5_route.spef
 }
@@ -33,16 +39,59 @@ set slew_misses [sta::max_slew_violation_count]
 set load_misses [sta::max_capacitance_violation_count]
 puts "Routed: $slew_misses slew and $load_misses load misses"
 
+# Find the clock leaf nets whose sinks see more than 55 ps of slew
+# Sign-off allows 60 ps at TT, and the leaves' slew is set by their wires,
+# so SS reads within 2 ps of TT there. A gated leaf of 10 registers 44 um
+# from its buffer read 66.9 ps at TT (run top-signoff-4).
+proc pin_slew {name} {
+    set pin [sta::find_pin $name]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc slow_clock_leaves {limit} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        set registers 0
+        set worst 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            if {[[$term getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+            set worst [expr {max($worst, [pin_slew [$term getName]])}]
+            lassign [$term getAvgXY] found x y
+            if {!$found} {
+                lassign [[$term getInst] getLocation] x y
+            }
+            lappend sinks [list [$term getName] $x $y]
+        }
+        if {$registers > 0 && $worst > $limit} {
+            lappend leaves [list $net $worst $sinks]
+        }
+    }
+    return $leaves
+}
+set slow_leaves [slow_clock_leaves 55]
+puts "Routed: [llength $slow_leaves] clock leaf nets over 55 ps"
+
 # Stop here when both corners meet with 3 ps to spare
 # A repair costs a route of the whole die, so it starts only below 3 ps. It
-# then repairs to 6 ps, which covers the difference between this extraction
-# and the sign-off command's own (about 1 ps), the wires' change when the die
-# is routed again, and flat timing, which read the input ports' hold 2.7 ps
-# and their setup 4 ps worse than the top alone (run flat-timing-3).
+# then repairs setup to 6 ps and hold to 12 ps. The margins cover the
+# difference between this extraction and the sign-off command's own (about
+# 1 ps), the wires' change when the die is routed again, and flat timing,
+# which read the input ports' hold 2.7 ps and their setup 4 ps worse than
+# the top alone (run flat-timing-3). Flat hold at FF kept only 1.0 ps after
+# a repair to 6 ps (run flat-timing-4), so hold gets the wider margin.
 set setup_margin 6e-12
-set hold_margin 6e-12
+set hold_margin 12e-12
 set trigger 3e-12
-if {$hold_worst >= $trigger && $setup_worst >= $trigger && $slew_misses == 0 && $load_misses == 0} {
+if {$hold_worst >= $trigger && $setup_worst >= $trigger && $slew_misses == 0 && $load_misses == 0
+    && [llength $slow_leaves] == 0} {
     puts "Nothing to repair"
     write_db $build/5_eco.odb
     exit
@@ -63,17 +112,80 @@ if {$design eq "edp_tile"} {
     set_routing_layers -signal M2-M5 -clock M4-M5
 }
 global_route -start_incremental
-# Repair slew and load first, since the route stage's repair worked on
-# global-route estimates and left 34 pins over the slew limit at SS in the
-# spine's intake and gather (run top-signoff-1).
-if {$slew_misses > 0 || $load_misses > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
+
+# Split each slow clock leaf into groups at most 20 um wide
+# Every group gets a buffer like the leaf's own at its middle, so that the
+# leaf's registers stay balanced among themselves. The buffers and nets take
+# different stems, since the tool numbers both from one count, and a net
+# named like a cell stops the netlist readers (run top-route-12).
+proc group_sinks {sinks span} {
+    set open [list $sinks]
+    set groups {}
+    while {[llength $open] > 0} {
+        set group [lindex $open 0]
+        set open [lrange $open 1 end]
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] < 2 || ($width <= $span && $height <= $span)} {
+            lappend groups $group
+            continue
+        }
+        # Cut at the widest gap along the longer side
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $group]
+        set cut 1
+        set widest -1
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $i
+            }
+        }
+        lappend open [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]
+    }
+    return $groups
+}
+set span [expr {20 * [$block getDbUnitsPerMicron]}]
+foreach leaf $slow_leaves {
+    lassign $leaf net worst sinks
+    set master [[[[$net getFirstOutput] getInst] getMaster] getName]
+    set groups [group_sinks $sinks $span]
+    foreach group $groups {
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set pins [lmap sink $group {sta::find_pin [lindex $sink 0]}]
+        insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] -load_pins $pins \
+            -location [list $x $y] -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+    }
+    puts [format "Split %s (%.1f ps, %d sinks) into %d groups" [$net getName] $worst [llength $sinks] [llength $groups]]
+}
+foreach inst [$block getInsts] {
+    if {[string match clock_leaf_buffer* [$inst getName]]} {
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+}
+
+# Repair slew and load with 30% of the slew limit to spare
+# The route stage's repair worked on global-route estimates and left 34 pins
+# over the slew limit at SS (run top-signoff-1). Routing the die again raised
+# one net's far-end slew from 260 to 357 ps (run top-signoff-4), and FF reads
+# up to 7% above SS on the same pins. A fanout limit of 40 was tried and
+# dropped, since its chains of small buffers cost 185 ps of setup.
+if {$slew_misses > 0 || $load_misses > 0 || [llength $slow_leaves] > 0} {
+    repair_design -slew_margin 30 -cap_margin 10
+    set setup_worst [sta::worst_slack -max]
+    set hold_worst [sta::worst_slack -min]
 }
 if {$setup_worst < $setup_margin} {
     repair_timing -setup -skip_last_gasp -setup_margin 6
 }
 if {$hold_worst < $hold_margin} {
-    repair_timing -hold -hold_margin 6 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 12 -max_buffer_percent 5
 }
 report_corner_timing "Repair"
 puts "Repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"

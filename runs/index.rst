@@ -58,6 +58,10 @@ top-route-11     top       global route  +44.0      0          +4.4      0      
 top-route-11     top       route         +62.7      0          -3.9      0            0      36,229  top-route-11
 top-route-11     top       ECO route     +63.9      0          +3.8      0            0      36,324  top-route-11
 top-signoff-4    top       sign-off      +58.6      0          +3.8      none         0      36,324  top-signoff-4
+top-route-12     top       ECO route     +60.8      0          -2.7      0            0      36,544  top-route-12
+top-signoff-5    top       sign-off      +60.8      0          -2.7      none         0      36,544  top-route-12
+top-route-13     top       ECO route     +46.7      0          -2.4      0            0      37,384  top-route-13
+top-signoff-6    top       sign-off      +52.3      0          -2.4      none         0      37,384  top-route-13
 flat-timing-4    both      flat timing   +5.5       0          +1.0      none         none   none    flat-timing-4
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 

@@ -62,6 +62,9 @@ top-route-12     top       ECO route     +60.8      0          -2.7      0      
 top-signoff-5    top       sign-off      +60.8      0          -2.7      none         0      36,544  top-route-12
 top-route-13     top       ECO route     +46.7      0          -2.4      0            0      37,384  top-route-13
 top-signoff-6    top       sign-off      +52.3      0          -2.4      none         0      37,384  top-route-13
+top-route-14     top       ECO route     +66.7      0          +5.7      0            0      37,112  top-route-14
+top-signoff-7    top       sign-off      +61.1      0          +1.6      none         0      37,112  top-signoff-7
+flat-timing-5    both      flat timing   +5.5       0          -1.6      none         none   none    flat-timing-5
 flat-timing-4    both      flat timing   +5.5       0          +1.0      none         none   none    flat-timing-4
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
@@ -168,3 +171,9 @@ Run top-route-11 is the first top that ``make top`` built unattended, its
 ECO included. Its ECO row is timed with the final stage's extraction. Run
 top-signoff-4 is the sign-off command's run on it, and flat-timing-4 times
 both levels flat on the same netlists.
+
+Runs top-route-12 to top-route-14 ran the ECO stage again on the detailed
+route of run top-route-11, with the clock leaf split and the wider slew
+margin. Their ECO rows are timed with the final stage's extraction. Run
+top-signoff-7, on run top-route-14, is the first sign-off of the top with
+no failing check.

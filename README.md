@@ -12,19 +12,19 @@ mirrored pairs around a flat spine in the top `edp_slice`.
 
 The design is not signed off. The tile partition `edp_tile` gives SIGNOFF
 PASS on its own (runs tile-signoff-2 to tile-signoff-5, routed in run
-tile-route-1). The top's north and south pins now stand over the spine
+tile-route-1). The top's north and south pins stand over the spine
 (DR-19), which took 24% of the wire out of the top and closed the port
-paths. `make top` builds the top to GDS unattended, its ECO stage included,
-which repairs on the routed wires and routes the whole die again (run
-top-route-11). Its sign-off run (top-signoff-4) meets setup and hold at
-every mode and corner and finds no router, DRC or LVS miss. It ends in
-SIGNOFF FAIL on 44 data pins and 9 spine clock pins over their slew limits,
-and on IR drop read with the tiles' current drawn at the middle of their
-supply pins (a `tool:` row, with the project's flat drop check standing in).
-Flat timing and every project check pass. `signoff/pending` lists every open
-item with its figure.
+paths. `make top` builds the top to GDS unattended. Its ECO stage repairs
+on the routed wires, splits slow clock leaves, and routes the whole die
+again (run top-route-14). The top's sign-off run (top-signoff-7) passes 29
+checks and fails none, so it ends in SIGNOFF OPEN. The one open check is IR
+drop, read with the tiles' current drawn at the middle of their supply pins
+(a `tool:` row, with the project's flat drop check standing in). Flat
+timing misses hold at FF by 1.6 ps on two input-port paths (run
+flat-timing-5), and every other project check passes. `signoff/pending`
+lists every open item with its figure.
 
-![The routed slice, run top-route-11](runs/edp_slice_route.png)
+![The routed slice, run top-route-14](runs/edp_slice_route.png)
 
 ## RTL freeze
 
@@ -60,25 +60,25 @@ timing has scan flops, 5% derates and 27 ps of setup uncertainty.
 | Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers | `scripts/check_cells.tcl` on tile-route-1 |
 | Top setup and hold at global route | 0 ps or better | +44.0 ps at SS, +4.4 ps hold at FF, after repair | top-route-11, 35e5033 |
 | Top global-route overflow | 0 | 0 | top-route-11, 35e5033 |
-| Top detailed-route violations | 0 | 0 after 7 passes, 0 after the ECO's 5 | top-route-11, 35e5033 |
+| Top detailed-route violations | 0 | 0 after 7 passes, 0 after the ECO's 7 | top-route-11, top-route-14, d966a2a |
 | Top spine scan hops across clock leaves | none set | 1,226 of 9,359, from 7,090 | top-cts-2, 436520b |
-| Top static drop, feed pads to tile pins | 2% | 1.53% VDD, 1.96% VSS, by `scripts/flat_ir.tcl` | top-signoff-4 database |
-| Top router violations, sign-off | 0 | 0 | top-signoff-4, 35e5033 |
-| Top setup and hold, sign-off extraction | 0 ps or better | +58.6 ps setup, +3.8 ps hold | top-signoff-4 |
-| Top slew | 0.32 ns | 44 pins over at SS, worst 0.357 ns | top-signoff-4 |
-| Top clock slew | 60 ps | 9 spine clock pins over at TT, worst 66.9 ps | top-signoff-4 |
-| Top sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass, open electrical, clocks and ir (`tool:`), no router, LVS or DRC miss | top-signoff-4, 35e5033 |
-| Top static IR drop, sign-off | 2% | 3.05% VDD, 3.59% VSS, tiles drawn at their centre rows (`tool:` row) | top-signoff-4 |
-| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-4 |
-| Flat setup at SS, func | 0 ps or better | +5.5 ps, inside a tile | flat-timing-4 |
-| Flat hold at FF, func and shift | 0 ps or better | +1.0 ps func, +2.3 ps shift | flat-timing-4 |
-| Tap arrival spread | 20 ps | 0.8 ps at SS | flat-timing-4 |
-| Insertion delay, clk pin to any flop | 595 ps | 484.6 ps at SS, 517.4 ps late | flat-timing-4 |
-| Skew over both levels | 100 ps | 79.2 ps | flat-timing-4 |
-| SLVT share, top | at most 35% | 6.92% by area | `scripts/check_cells.tcl`, top-signoff-4 database |
-| Hold buffers, top | under 8% of cell area | 5.42%, 4,396 buffers | `scripts/check_cells.tcl`, top-signoff-4 database |
-| Static IR drop, flat | 3% | 1.99% VDD, 2.48% VSS | `scripts/flat_ir.tcl`, top-signoff-4 database |
-| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-4 database |
+| Top static drop, feed pads to tile pins | 2% | 1.53% VDD, 1.96% VSS, by `scripts/flat_ir.tcl` | top-signoff-7 database |
+| Top router violations, sign-off | 0 | 0 | top-signoff-7, d966a2a |
+| Top setup and hold, sign-off extraction | 0 ps or better | +61.1 ps setup, +1.6 ps hold | top-signoff-7 |
+| Top slew | 0.32 ns | 0 pins over, worst 0.294 ns at SS | top-signoff-7 |
+| Top clock slew | 60 ps | 0 pins over, worst 57.8 ps at TT | top-signoff-7 |
+| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, none fails, open ir (`tool:`) | top-signoff-7, d966a2a |
+| Top static IR drop, sign-off | 2% | 3.05% VDD, 3.59% VSS, tiles drawn at their centre rows (`tool:` row) | top-signoff-7 |
+| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-7 |
+| Flat setup at SS, func | 0 ps or better | +5.5 ps, inside a tile | flat-timing-5 |
+| Flat hold at FF, func and shift | 0 ps or better | -1.6 ps func on 2 input-port paths, +2.3 ps shift | flat-timing-5 |
+| Tap arrival spread | 20 ps | 1.0 ps at SS | flat-timing-5 |
+| Insertion delay, clk pin to any flop | 595 ps | 484.2 ps at SS, 517.1 ps late | flat-timing-5 |
+| Skew over both levels | 100 ps | 79.5 ps | flat-timing-5 |
+| SLVT share, top | at most 35% | 6.85% by area | `scripts/check_cells.tcl`, top-signoff-7 database |
+| Hold buffers, top | under 8% of cell area | 6.25%, 5,144 buffers | `scripts/check_cells.tcl`, top-signoff-7 database |
+| Static IR drop, flat | 3% | 1.99% VDD, 2.48% VSS | `scripts/flat_ir.tcl`, top-signoff-7 database |
+| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-7 database |
 
 Every open item of the sign-off command and of the project's own checks
 stands in `signoff/pending` with its figure. Run records and the table of
@@ -97,12 +97,16 @@ runs are in `runs/`.
   the mutant check runs it on a flattened netlist, so neither counts. That
   the queue cannot overflow rests on simulation alone.
 - The ECO stage routes the whole die again after any repair, which costs
-  about 30 minutes at the top. That route moved the slew of the spine's
-  count logic, so sign-off found 44 data pins over the limit where the
-  flow's extraction found none after the repair, and 9 spine clock pins
-  over 60 ps at TT (run top-signoff-4). Neither was repaired.
-- The flat hold margin at FF is 1.0 ps, and the top's hold at FF in
-  sign-off 3.8 ps.
+  about 35 minutes at the top. It repairs on the routed extraction, with
+  the nets that it changes timed on placement estimates, which leave out
+  the router's detours. One input-port path that it read at 12 ps or more
+  of hold ends at +1.7 ps at the top and -1.6 ps flat (run flat-timing-5).
+- The top's hold margin at FF in sign-off is 1.6 ps, and its worst clock
+  slew 57.8 ps at TT against 60 ps, on a leaf that read under the ECO
+  stage's 55 ps threshold before the die was routed again (run
+  top-signoff-7).
+- The `ring_clk` taps spread 23.6 ps over the four tiles. No limit is set
+  for them, and the flat timing script reports the figure only.
 - The north and south pins stand in a 59 um span over the spine, 1,041 of
   them on the north edge, so the neighbours must bring those buses in from
   directly north and south.

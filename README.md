@@ -127,7 +127,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a planted fault), and the top's
-synthesis with its early sign-off. On commit 6820e3d it passed in 8
+synthesis with its early sign-off. On commit 4feade5 it passed in 9
 minutes in a fresh clone on this machine's 15 cores, with an empty home
 folder.
 

@@ -39,10 +39,12 @@ set slew_misses [sta::max_slew_violation_count]
 set load_misses [sta::max_capacitance_violation_count]
 puts "Routed: $slew_misses slew and $load_misses load misses"
 
-# Find the clock leaf nets whose sinks see more than 55 ps of slew
+# Find the clock leaf nets whose sinks see more than 50 ps of slew
 # Sign-off allows 60 ps at TT, and the leaves' slew is set by their wires,
 # so SS reads within 2 ps of TT there. A gated leaf of 10 registers 44 um
-# from its buffer read 66.9 ps at TT (run top-signoff-4).
+# from its buffer read 66.9 ps at TT (run top-signoff-4). A leaf that read
+# under 55 ps here rose to 57.8 ps once the die was routed again (run
+# top-signoff-7), so the split starts 5 ps lower to land under 55 ps.
 proc pin_slew {name} {
     set pin [sta::find_pin $name]
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -76,19 +78,20 @@ proc slow_clock_leaves {limit} {
     }
     return $leaves
 }
-set slow_leaves [slow_clock_leaves 55]
-puts "Routed: [llength $slow_leaves] clock leaf nets over 55 ps"
+set leaf_limit 50
+set slow_leaves [slow_clock_leaves $leaf_limit]
+puts "Routed: [llength $slow_leaves] clock leaf nets over $leaf_limit ps"
 
 # Stop here when both corners meet with 3 ps to spare
 # A repair costs a route of the whole die, so it starts only below 3 ps. It
-# then repairs setup to 6 ps and hold to 12 ps. The margins cover the
-# difference between this extraction and the sign-off command's own (about
-# 1 ps), the wires' change when the die is routed again, and flat timing,
-# which read the input ports' hold 2.7 ps and their setup 4 ps worse than
-# the top alone (run flat-timing-3). Flat hold at FF kept only 1.0 ps after
-# a repair to 6 ps (run flat-timing-4), so hold gets the wider margin.
+# then repairs setup to 6 ps and hold to 16 ps. After a hold repair to 12 ps,
+# the final stage's extraction read 6.3 ps less and sign-off 10.4 ps less on
+# an input-port path whose nets the repair had changed, and 6.3 ps less on a
+# path between registers (runs top-route-14 and top-signoff-7). The margin
+# covers the larger loss and keeps 3 ps or more at sign-off at FF. Setup
+# kept 61 ps at sign-off after a repair to 6 ps, so its margin stays.
 set setup_margin 6e-12
-set hold_margin 12e-12
+set hold_margin 16e-12
 set trigger 3e-12
 if {$hold_worst >= $trigger && $setup_worst >= $trigger && $slew_misses == 0 && $load_misses == 0
     && [llength $slow_leaves] == 0} {
@@ -185,7 +188,7 @@ if {$setup_worst < $setup_margin} {
     repair_timing -setup -skip_last_gasp -setup_margin 6
 }
 if {$hold_worst < $hold_margin} {
-    repair_timing -hold -hold_margin 12 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 16 -max_buffer_percent 5
 }
 report_corner_timing "Repair"
 puts "Repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"

@@ -39,10 +39,19 @@ if {$test_pins eq "held"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Count port budgets from the mean clock arrival at the port registers
+# Count port budgets from the mean clock arrival at the spine's registers
+# The tiles' abstracts hold no registers, so the reference is the spine
+# register nearest the spine's mean, as sign-off takes it at the top.
 source /opt/signoff/sdc.tcl
-set at_clk [at_mean_arrival clk]
-set at_ring [at_mean_arrival ring_clk]
+if {[info exists ::env(EDP_REFERENCE_CLK)]} {
+    # Take the top's reference registers in flat timing. Over both levels the
+    # tiles' registers would move the mean 3.4 ps earlier (run flat-timing-5).
+    set at_clk [list -clock clk -reference_pin [get_pins $::env(EDP_REFERENCE_CLK)]]
+    set at_ring [list -clock ring_clk -reference_pin [get_pins $::env(EDP_REFERENCE_RING)]]
+} else {
+    set at_clk [at_mean_arrival clk]
+    set at_ring [at_mean_arrival ring_clk]
+}
 
 # Port budgets
 # Every port has 4 ns outside in scan shift.

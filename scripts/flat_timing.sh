@@ -98,13 +98,25 @@ echo "flat_timing: tile $TILE_NETLIST with $TILE_SPEF, four copies"
 [ -z "$FLAT_FAULT" ] || echo "flat_timing: planted faults $FLAT_FAULT"
 
 # Run one session in sta, at most four threads
+# The top alone gives first the port budgets' reference registers, which the
+# flat session then takes, so that both levels count from the same phase.
 run_session() {
     local mode=${1%:*} corner=${1#*:}
     local name=${mode}_$corner
-    rm -f "$out/$name.verdicts" "$out/$name.rpt" "$out/${name}_paths.rpt"
+    rm -f "$out/$name.verdicts" "$out/$name.rpt" "$out/${name}_paths.rpt" "$out/reference_$name".*
+    echo "flat_timing: $(date +%H:%M:%S) finding the top's reference registers for $mode at $corner"
+    if ! FLAT_MODE=$mode FLAT_CORNER=$corner timeout --foreground "$limit" \
+        sta -threads 4 -no_init -exit scripts/port_reference.tcl > "$out/reference_$name.log" 2>&1; then
+        echo "flat_timing: no reference registers for $mode at $corner, see $out/reference_$name.log"
+        return
+    fi
+    grep '^port_reference: .* reference ' "$out/reference_$name.log" | sed 's/^/    /'
     echo "flat_timing: $(date +%H:%M:%S) starting $mode at $corner, log in $out/$name.log"
-    FLAT_MODE=$mode FLAT_CORNER=$corner timeout --foreground "$limit" \
-        sta -threads 4 -no_init -exit scripts/flat_timing.tcl > "$out/$name.log" 2>&1
+    (
+        source "$out/reference_$name.env"
+        FLAT_MODE=$mode FLAT_CORNER=$corner timeout --foreground "$limit" \
+            sta -threads 4 -no_init -exit scripts/flat_timing.tcl > "$out/$name.log" 2>&1
+    )
     echo "flat_timing: $(date +%H:%M:%S) $mode at $corner ended with exit code $?"
 }
 
@@ -133,8 +145,15 @@ failed=0
     echo "Tile $TILE_NETLIST with $TILE_SPEF, four copies"
     [ -z "$FLAT_FAULT" ] || echo "Planted faults $FLAT_FAULT"
     echo "Sessions $sessions. Setup is timed at slow, hold at slow and fast, and the"
-    echo "clock tree in func at slow. Slew, capacitance, fanout and pulse width are"
+    echo "clock trees in func at slow. Slew, capacitance, fanout and pulse width are"
     echo "left to sign-off, which checks them on each level."
+    echo ""
+    echo "Port budgets count from the top's reference registers, read from the top"
+    echo "alone with the tile's abstract, as sign-off reads it."
+    echo ""
+    for session in $sessions; do
+        cat "$out/reference_${session%:*}_${session#*:}.rpt" 2> /dev/null
+    done
     echo ""
 } > "$summary"
 for session in $sessions; do

@@ -87,7 +87,13 @@ foreach k {0 1 2 3} {
 }
 
 # Constrain the mode as sign-off does, with clocks propagated
+# The port budgets count from the top's reference registers, which
+# scripts/flat_timing.sh finds first with the top alone.
 step "reading the constraints of $mode"
+if {![info exists ::env(EDP_REFERENCE_CLK)] || ![info exists ::env(EDP_REFERENCE_RING)]} {
+    judge reference 0 "no reference registers from the top alone"
+    finish
+}
 set ::env(SIGNOFF_MODE) $mode
 set ::env(TEST_PINS) held
 set ::clock_tree_built 1
@@ -184,6 +190,7 @@ puts $file "Netlists $::env(TOP_NETLIST), and $::env(TILE_NETLIST) for u_tile_0 
 puts $file "Parasitics $::env(TOP_SPEF), and $::env(TILE_SPEF) for each tile"
 puts $file "Cells at $process($corner), the SRAM's typical view derated by 10% as in the tile's constraints"
 puts $file "Constraints flow/edp_slice.sdc with SIGNOFF_MODE=$mode and TEST_PINS=held, clocks propagated"
+puts $file "Port budgets from $::env(EDP_REFERENCE_CLK) and $::env(EDP_REFERENCE_RING)"
 if {$mode eq "shift"} {
     puts $file "Scan enable held at 1 on [llength $scan_enables] flops and free at the clock gates"
 }
@@ -483,6 +490,36 @@ if {$mode eq "func" && $corner eq "slow"} {
         judge skew [expr {$skew <= 100.0}] "$skew_text, report_clock_skew gives $timer_skew ps"
     }
 
+    # Measure ring_clk over both levels
+    # Its registers are held to the same skew limit of 100 ps. Its insertion
+    # from the ring_clk pin is reported only.
+    set ring {}
+    set ring_missing 0
+    foreach pin [all_registers -clock_pins -clock ring_clk] {
+        set late [rise_arrival $pin ring_clk]
+        set early [rise_arrival $pin ring_clk min]
+        if {$late eq "" || $early eq ""} {
+            incr ring_missing
+            continue
+        }
+        lappend ring [list [expr {($late + $early) / 2.0}] [get_full_name $pin]]
+    }
+    set ring [lsort -real -index 0 $ring]
+    if {$ring_missing > 0 || [llength $ring] == 0} {
+        judge skew_ring_clk 0 "not measured, $ring_missing ring_clk register pins without a rising ring_clk arrival"
+    } else {
+        lassign [lindex $ring 0] earliest_time earliest
+        lassign [lindex $ring end] latest_time latest
+        set skew [expr {$latest_time - $earliest_time}]
+        judge skew_ring_clk [expr {$skew <= 100.0}] [format \
+            "%.1f ps over %d registers, %.1f ps at %s to %.1f ps at %s (limit 100 ps)" \
+            $skew [llength $ring] $earliest_time $earliest $latest_time $latest]
+        set text [format "%.1f ps at %s midway between early and late, from the ring_clk pin (reported only)" \
+            $latest_time $latest]
+        lappend verdicts "NOTE insertion_ring_clk $text"
+        puts "flat_timing: NOTE insertion_ring_clk $text"
+    }
+
     # Measure the spread of the tap arrivals at the four tiles
     foreach {port clock limit} {clk clk 20.0 ring_clk ring_clk ""} {
         set taps {}
@@ -510,11 +547,11 @@ if {$mode eq "func" && $corner eq "slow"} {
 
     # Write the clock figures
     set file [open $out/$session.rpt a]
-    puts $file "Clock tree over both levels, $mode at $corner ($process($corner)), clk rising edge midway between early and late arrival"
+    puts $file "Clock trees over both levels, $mode at $corner ($process($corner)), rising edges midway between early and late arrival"
     puts $file ""
     foreach line $verdicts {
-        if {[regexp {^(PASS|FAIL|NOTE) (insertion|skew|taps_\S+) (.*)$} $line -> verdict name text]} {
-            puts $file [format "%-12s %-4s %s" $name $verdict $text]
+        if {[regexp {^(PASS|FAIL|NOTE) (insertion\S*|skew\S*|taps_\S+) (.*)$} $line -> verdict name text]} {
+            puts $file [format "%-20s %-4s %s" $name $verdict $text]
         }
     }
     puts $file ""

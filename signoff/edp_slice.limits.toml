@@ -94,3 +94,8 @@ min = 1000
 figure = "sort_cycles_over_bound"
 value = "bench_sort_cycles - (7 * 1024 / bench_merge_width + 512)"
 max = 0
+
+# outline at RTL freeze: 222.048 x 372.33 um, four tile outlines around a 60 um spine with an 8 um channel
+[[goal]]
+figure = "die_area_um2"
+max = 82676

@@ -36,3 +36,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 81 x 182 um, from three SRAMs and the planned cells at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14742

@@ -134,7 +134,7 @@ $(TILE)/6_final.v: $(STAMPS)/tile-netlist.sha
 # latency of the spine's tree at the top.
 tile-views: $(TILE_VIEWS)
 INPUTS_tile-views := $(TILE)/6_final.odb $(TILE)/6_final.spef flow/tile_views.tcl flow/edp_tile.sdc $(COMMON)
-$(TILE)/edp_tile.lef $(TILE)/edp_tile_slow.lib &: $(STAMPS)/tile-views.sha
+$(TILE)/edp_tile.lef $(TILE)/edp_tile_slow.lib $(TILE)/edp_tile_clock_slow.tcl &: $(STAMPS)/tile-views.sha
 	@echo "== tile views, slow"
 	DESIGN=edp_tile CORNER=slow $(OPENROAD) -log $(TILE)/logs/4_views_slow.log flow/tile_views.tcl
 $(TILE)/edp_tile_typical.lib: $(STAMPS)/tile-views.sha

@@ -84,14 +84,12 @@ puts "Routed: [llength $slow_leaves] clock leaf nets over $leaf_limit ps"
 
 # Stop here when both corners meet with 3 ps to spare
 # A repair costs a route of the whole die, so it starts only below 3 ps. It
-# then repairs setup to 6 ps and hold to 16 ps. After a hold repair to 12 ps,
-# the final stage's extraction read 6.3 ps less and sign-off 10.4 ps less on
-# an input-port path whose nets the repair had changed, and 6.3 ps less on a
-# path between registers (runs top-route-14 and top-signoff-7). The margin
-# covers the larger loss and keeps 3 ps or more at sign-off at FF. Setup
-# kept 61 ps at sign-off after a repair to 6 ps, so its margin stays.
+# then repairs setup to 6 ps and hold to 12 ps. A hold margin of 16 ps
+# needed over 2,027 buffers and stopped at the buffer limit (run
+# top-route-15), so the margin stays and the changed nets are timed without
+# wire for hold instead (below).
 set setup_margin 6e-12
-set hold_margin 16e-12
+set hold_margin 12e-12
 set trigger 3e-12
 if {$hold_worst >= $trigger && $setup_worst >= $trigger && $slew_misses == 0 && $load_misses == 0
     && [llength $slow_leaves] == 0} {
@@ -187,8 +185,15 @@ if {$slew_misses > 0 || $load_misses > 0 || [llength $slow_leaves] > 0} {
 if {$setup_worst < $setup_margin} {
     repair_timing -setup -skip_last_gasp -setup_margin 6
 }
+# Time the nets that the hold repair changes without wire
+# Their placement estimate read 8.7 ps more delay than the routed wires on an
+# input-port path after a repair to 12 ps (runs top-route-14 and
+# top-signoff-7), so the repair counts on no wire delay that routing may not
+# give. Nets that it leaves alone keep their extraction.
 if {$hold_worst < $hold_margin} {
-    repair_timing -hold -hold_margin 16 -max_buffer_percent 5
+    set_wire_rc -signal -resistance 1e-6 -capacitance 1e-6
+    repair_timing -hold -hold_margin 12 -max_buffer_percent 5
+    set_wire_models
 }
 report_corner_timing "Repair"
 puts "Repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"

@@ -6,24 +6,25 @@ batch of router keys on the north edge, sorts them, and for each kept key
 copies a 2,048-bit activation shard from the activation buffer to the expert
 buffer, writing on the south edge. You place one slice in each cluster.
 
-The slice is a hard macro of about 222 x 372 um in ASAP7, timed for 1.125 GHz
-(888.9 ps) at SS (0.63 V, 100 C). It holds about 103,000 cells and 12
-``fakeram_256x128`` SRAMs in four sorting tiles around a central spine. It
-routes signals on M1 to M7 and uses M8 and M9 for power only.
+The slice is a hard macro of 222.048 x 372.33 um in ASAP7, timed for
+1.125 GHz (888.9 ps) at SS (0.63 V, 100 C). It holds about 103,000 cells and
+12 ``fakeram_256x128`` SRAMs in four hardened sorting tiles (``edp_tile``)
+around a central spine. It routes signals on M1 to M7 and uses M8 and M9 for
+power only. The SRAM model is an abstract with a typical view only. Ports,
+registers and reset behaviour are given in Interface of the slice, and the
+derivations in Specification of ILFRACOMBE-EDP. The README's release section
+lists what is signed off and which run each figure comes from.
 
-No layout has been built yet. The size, the cell count, the clock figures and
-the SRAM power are estimates from the specification, and the SRAM model has a
-typical view only. The run records replace each estimate once it is
-measured. Ports, registers and reset behaviour are given in Interface of the
-slice, and the derivations in Specification of ILFRACOMBE-EDP.
+These notes give what the hand-off views do not say. ``make views`` builds
+the views themselves, listed at the end.
 
 Pins
 ----
 
-Each budget is the delay outside the slice, counted from the mean clock
-arrival at the slice's port registers (see Clock). Every minimum delay is 0.
-The budgets assume that each input is driven by a ``BUFx4_ASAP7_75t_R`` and
-that each output drives 4 fF. In ``shift`` every port has 4 ns in and out.
+Each budget is the delay outside the slice, counted from the slice's port
+reference (see Clock). Every minimum delay is 0. The budgets assume that each
+input is driven by a ``BUFx4_ASAP7_75t_R`` and that each output drives 4 fF.
+In ``shift`` every port has 4 ns in and out.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +58,7 @@ that each output drives 4 fF. In ``shift`` every port has 4 ns in and out.
      - ``count_valid``, ``count_expert[5:0]``, ``count_kept[8:0]``
      - out
      - 360 ps output
-   * - South, at the SW corner
+   * - West, at the SW corner
      - ``clk``
      - in
      - 888.9 ps period
@@ -88,41 +89,102 @@ that each output drives 4 fF. In ``shift`` every port has 4 ns in and out.
      - in, out
      - 40% of the period
 
-The north and south pins stand over the spine, within the 59 um between
-x = 81.5 um and x = 140.5 um, on M7 and M5 by turns at an average pitch of
-113 nm on each layer. Bring those buses to the slice on M5 and M7 from
-directly north and south, because a bus that arrives along the edge has no
-horizontal layer below M6 over the tiles. The ``clk`` pin sits at the
-southwest corner, where the cluster clock spine ends.
+The pins stand as follows. Every north and south pin lies over the spine, so
+that each port net drops straight to its register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Edge
+     - Span
+     - Layers
+     - Order
+   * - North
+     - x = 81.5 to 140.5 um
+     - M7 and M5 by turns
+     - West to east, key bits 0 to 255, response bits 0 to 255, the
+       controls, response bits 256 to 511, key bits 256 to 511
+   * - South
+     - x = 81.5 to 140.5 um
+     - M7 and M5 by turns
+     - West to east, write data 0 to 255, the write address, the counts,
+       write data 256 to 511
+   * - West
+     - y = 126.2 to 246.2 um
+     - M6
+     - South to north, ``ring_clk``, the ring ports, the resets, the test
+       pins and the scan chain ends
+   * - West, SW corner
+     - y = 0.5 to 1.5 um
+     - M6, 96 nm wide
+     - ``clk`` alone
+
+The 1,041 north pins and 1,049 south pins share 59 um, an average pitch of
+about 113 nm on each of the two layers. You must bring those buses to the
+slice on M5 and M7 from directly north and south, in the same order. A bus
+that arrives along the edge has no horizontal layer below M6 over the tiles,
+and the pins leave no room to turn on M5 or M7 within the span. Your router
+and activation buffer therefore need a channel north of the slice in which
+the keys and responses converge onto the span, and the expert buffer one to
+the south. Budget that convergence in your share of the port budgets. The
+west pins take M6, which runs freely over the west tiles.
 
 Clock
 -----
 
-The port budgets count from the mean clock arrival at the slice's port
-registers, not from the ``clk`` pin, because the slice's own clock tree
-delays its registers by about half a period. A neighbour must clock its
-interface registers at that phase.
+``clk`` enters at the southwest corner, where the cluster clock spine must
+end. Inside the slice a trunk runs on M6 and M7 from the pin to an H-tree
+root at the die centre, and the H-tree drives the four tiles' ``clk`` pins
+and a separate tree for the spine's registers. The slice is timed with a
+``BUFx4_ASAP7_75t_R`` driving the pin, like every input. The trunk's first
+81 um cross the southwest tile with no repeater, so place your last clock
+buffer at the pin.
+
+The port budgets count from one reference per clock and corner, the mean
+``clk`` arrival at the spine's registers. The slice's own tree delays its
+registers by about half a period, so you must clock your interface
+registers at that phase, not at the ``clk`` pin. The figures below are
+measured from the ``clk`` and ``ring_clk`` pins on the routed slice with its
+extracted parasitics, midway between the early and late arrivals.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 28 24 24 24
 
    * - Figure
-     - Value
-   * - Mean ``clk`` arrival at the port registers, from the ``clk`` pin, at SS
-     - Measured after the clock tree, see the run records
-   * - Insertion delay, ``clk`` pin to any flop
-     - 595 ps at most
-   * - Skew over every flop of the slice
-     - 100 ps at most
+     - SS
+     - TT
+     - FF
+   * - ``clk`` port reference, ``func``
+     - 434.5 ps
+     - 330.7 ps
+     - 274.3 ps
+   * - ``clk`` port reference, ``shift``
+     - 431.9 ps
+     - 330.3 ps
+     - 274.0 ps
+   * - ``ring_clk`` port reference, ``func``
+     - 208.6 ps
+     - 159.9 ps
+     - 135.7 ps
+   * - ``ring_clk`` port reference, ``shift``
+     - 207.2 ps
+     - 159.2 ps
+     - 135.5 ps
 
-The clock plan puts the mean arrival near 485 ps, but that is a hand estimate.
+The sign-off command takes this reference from the register nearest the
+mean at each corner, so its figure can differ from the table by a picosecond
+or two. Insertion from the ``clk`` pin to any flop is at most 595 ps and the
+skew over every flop of both levels at most 100 ps. The README's status table
+gives the measured figures.
 
 The budgets charge the setup uncertainty (27 ps) and the hold uncertainty
 (8 ps) to the slice, and every minimum delay is 0. The slice's outputs
-therefore change no earlier than 8 ps after the mean edge, and its inputs may
-change at the mean edge itself. A neighbour whose interface registers are
-clocked a time Δ away from the mean pays for it on its own side, as follows.
+therefore change no earlier than 8 ps after the reference edge, and its
+inputs may change at the reference edge itself. A neighbour whose interface
+registers are clocked a time Δ away from the reference pays for it on its
+own side, as follows.
 
 .. list-table::
    :header-rows: 1
@@ -142,31 +204,64 @@ With no hold margin of your own, the window is therefore up to 8 ps late and
 up to your minimum clock-to-output delay early.
 
 ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, and must stay at or
-below a quarter of the ``clk`` frequency. Its 4 ns budgets count from its
-mean arrival at the ring port registers in the same way. In ``shift`` both
-clocks run at 100 MHz.
+below a quarter of the ``clk`` frequency. Its 4 ns budgets count from its own
+reference in the table. In ``shift`` both clocks run at 100 MHz.
+
+Regenerating the clock trunk and H-tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make`` builds the trunk and H-tree from the floorplan, in the stage
+``top-htree`` (``flow/top_htree.tcl``). The script reads the placed and
+stitched database and finds the ``clk`` port, the four ``edp_tile``
+instances and their ``clk`` pins, and the spine's edges. It places SLVT
+buffers on legal sites along the trunk from the spine's edge to the root at
+the centre of the four tile pins, the two branches, and one tap 1.5 um inside
+the spine beside each tile pin. It routes the trunk and tree on M6 and M7
+with 96 nm wires at double spacing, and hangs the spine's registers on a
+root of their own. If you move the ``clk`` pin or a tile, rerun ``make`` and
+the stage follows the new positions. Nothing in it is drawn by hand.
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring. Each is
 asserted asynchronously, released synchronously inside the slice, and must be
-low for at least one rising edge of its clock. You may assert either alone at
-any time. For 64 ``clk`` cycles after ``rst_n`` rises the slice holds
-``key_ready``, ``act_req_valid``, ``exp_wr_valid`` and ``count_valid`` low and
-ignores ``act_rsp_valid``, so a read answered across a reset is never written.
-The ring registers keep their values over a ``clk`` reset. Interface of the
-slice, section Resets, gives the full behaviour of each reset.
+low for at least one rising edge of its clock.
+
+You may assert either alone at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Discards every batch in flight and every queued descriptor. For 64
+       ``clk`` cycles after ``rst_n`` rises the slice holds ``key_ready``,
+       ``act_req_valid``, ``exp_wr_valid`` and ``count_valid`` low and
+       ignores ``act_rsp_valid``, so a read answered across the reset is
+       never written. CAPACITY and BATCH_SIZE keep their values. A START
+       that reaches the spine node while ``rst_n`` is low is lost.
+   * - ``ring_rst_n``
+     - Holds ``ring_out_valid`` low and drops frames. A frame that enters
+       in the first seven ``ring_clk`` cycles after the release is dropped,
+       and one that enters in the eighth or later is served. CAPACITY and
+       BATCH_SIZE return to their reset values, and a START not yet taken
+       by the ``clk`` domain is lost. Batches already started go on.
+
+A reset never starts a batch by itself. Interface of the slice, section
+Resets, gives the full behaviour of each reset.
 
 Register ring
 -------------
 
 The slice is configured through a register ring on ``ring_clk``. A 32-bit
-frame enters at ``ring_in``, visits the spine node and the four tiles, and
-leaves at ``ring_out`` in the order it entered, one frame per cycle at most.
-You set CAPACITY and BATCH_SIZE and then write CONTROL.START. Up to four starts
-may be queued. The frame format and the registers are in Interface of the
-slice, section Register ring.
+frame enters at ``ring_in``, visits the spine node (NODE 0), then tiles 0,
+1, 2 and 3 (NODE 1 to 4), and leaves at ``ring_out`` in the order it
+entered, one frame per cycle at most. You set CAPACITY and BATCH_SIZE and
+then write CONTROL.START. Up to four starts may be queued. The frame format
+and the registers are in Interface of the slice, section Register ring.
 
 Buffers beside the slice
 ------------------------
@@ -202,13 +297,34 @@ Supply the slice through 16 um pads on M9 at a 50 um pitch for each rail,
 which stand for the landings of the cluster's redistribution layer. The VSS
 pads sit half a pitch off the VDD pads in both directions, and each pad
 contacts the M9 straps of its rail under it. The ``[power]`` table of
-``signoff/edp_slice.toml`` lists the contact points. The slice's static drop is held
-to 3% per rail from those points to any cell, shared as 1% inside a tile and
-2% at the top level. Your drop above the feed points comes on top of that.
+``signoff/edp_slice.toml`` lists the contact points.
 
-Each SRAM is counted at 3 mW, 36 mW for the 12. This figure is the
-specification's estimate, because the SRAM model is an abstract. The logic's
-power comes from the bench's sustained workload and is not measured yet.
+The slice's static drop is held to 3% per rail from those points to any
+cell, shared as 1% inside a tile and 2% at the top level. Your drop above
+the feed points comes on top of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part of the path
+     - Share
+     - Measured, VDD and VSS
+   * - Tile, from its M5 pins to its cells
+     - 1%
+     - 0.57%, from the tile's sign-off
+   * - Top, from the M9 feed points to the tile pins
+     - 2%
+     - 1.53% and 1.96%, from ``scripts/flat_ir.tcl``
+   * - Flat, from a feed point to any cell
+     - 3%
+     - 1.99% and 2.48%, from ``scripts/flat_ir.tcl``
+
+Each SRAM is counted at 3 mW, 36 mW for the 12, as the specification
+estimates, because the SRAM model is an abstract. The logic's power comes
+from the bench's sustained workload. The sign-off command's own IR check at
+the top draws each tile's current at the middle of its supply pins and reads
+above 2% there, so it stays open (see What is not signed off).
 
 Test
 ----
@@ -216,43 +332,71 @@ Test
 The slice is fully scanned with muxed scan flops. Hold ``scan_en`` and
 ``test_mode`` at 0 in normal operation. With ``test_mode`` at 1 the reset
 synchronisers pass their input straight through, so the tester controls every
-reset. With
-``scan_en`` at 1 every clock gate is open and every scan flop shifts.
+reset. With ``scan_en`` at 1 every clock gate is open and every scan flop
+shifts. Shift both clocks at 100 MHz. The chains invert, because the scan
+flop has only an inverted output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 15 50
+   :widths: 34 12 14 40
 
-   * - Chains
+   * - Chain
      - Clock
-     - Path
-   * - ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7
+     - Flops
+     - Order from the input
+   * - ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 3
      - ``clk``
-     - A spine segment, then one chain in each of two tiles
+     - 3,332
+     - A spine segment of 1,147 flops, chain 0 of tile k, then chain 2 of
+       tile k + 1 (modulo 4)
+   * - ``scan_in[k]`` to ``scan_out[k]``, k = 4 to 7
+     - ``clk``
+     - 3,331 or 3,332
+     - A spine segment of 1,145 or 1,146 flops, chain 1 of tile k - 4,
+       then chain 3 of tile k - 3 (modulo 4)
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
-     - The spine's ring segment, then tiles 0, 1, 2 and 3
+     - 691
+     - The spine's ring segment of 199 flops, then the ring chains of tiles
+       0, 1, 2 and 3, 123 flops each
 
-Shift both clocks at 100 MHz. The chain lengths are set by scan insertion and
-are given in the run records.
+The flow stitches the chains by location after placement and reorders the
+spine's segments after the clock tree, so the lengths and the order of the
+flops within a segment come from the build. ``build/edp_slice/4_cts_chains.tsv``
+lists every chain's flops in shift order.
+
+What is not signed off
+----------------------
+
+The sign-off command signs off the tile on its own. At the top its IR check
+draws each tile's 21.9 mW at the middle of the tile's supply pins, which
+reads above the top's 2% share. That item stays open as a ``tool:`` row in
+``signoff/pending``, and ``scripts/flat_ir.tcl`` stands in for it by drawing
+the tile's current along its pins from the tile's own power map. The SRAM
+has a typical view only, derated by 10% for timing, and its power is an
+estimate. ``signoff/pending`` lists every open item with its figure and
+reason.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout. None has been
-built yet.
+``make views`` builds the views below into ``build/views/``, one folder for
+the tile and one for the slice, from the final databases and the sign-off
+extraction. ``make signoff`` builds them too. A ``README.rst`` in the folder
+names every file and the run that made it.
 
 =========  =================================================================
 View       Contents
 =========  =================================================================
-GDS        Layout of the slice, with the tile layout inside it
-LEF        Abstract of the slice, with its pins and its M9 supply
-Liberty    Timing model of the slice at its ports
-Netlist    Verilog netlist of the slice and the tile
-SPEF       Extracted parasitics of the slice and of the tile
-SDC        Constraints of ``func`` and ``shift``
+GDS        Layout of the level, the slice with the tile layout merged in
+LEF        Abstract of the level, with its pins, obstructions and supply
+           pins
+Liberty    Timing model at the SS, TT and FF corners, one session a corner
+Netlist    Verilog netlist of the level
+SPEF       Sign-off extraction at each corner
+SDC        Constraints of ``func`` and ``shift`` with every value resolved
 =========  =================================================================
 
-The hand-off also contains the H-tree script, the tile port budgets and the
-flat timing reports. The README gives each target against its measured result
-and says whether the slice is signed off.
+The tile's SDC in the views carries its port budgets, 60% of the period to
+the spine and 40% to the tile. The flat timing reports by path class, mode
+and corner go into the views as well.

@@ -344,6 +344,26 @@ func       888.9 ps    533.3 ps               355.6 ps
 shift      10 ns       6 ns                   4 ns
 =========  ==========  =====================  ==================
 
+The budgets count from one reference per clock and corner, the mean arrival
+at the tile's own registers, which the tile's constraints take from the
+register nearest that mean. The figures below are from the routed tile with
+its extracted parasitics, from the clock pin, midway between the early and
+late arrivals. The hand-off views carry the tile's constraints with these
+figures resolved.
+
+==========  ==========  ==========  ==========
+Clock       SS          TT          FF
+==========  ==========  ==========  ==========
+clk         194.6 ps    144.8 ps    117.0 ps
+ring_clk    57.8 ps     43.4 ps     35.7 ps
+==========  ==========  ==========  ==========
+
+At the top the slice's own port budgets count in the same way from the mean
+arrival at the spine's registers, since the tiles' abstracts hold no
+registers. Flat timing takes that same reference register from the top
+alone, so that both levels time each port from one phase. Integration notes
+for ILFRACOMBE-EDP, section Clock, gives the slice's figures.
+
 Top
 ~~~
 
@@ -539,6 +559,9 @@ scripts do, and their results go into the run records.
      - at most 595 ps
      - flat
    * - Skew over every flop of both levels
+     - at most 100 ps
+     - flat
+   * - Skew over every ``ring_clk`` register of both levels
      - at most 100 ps
      - flat
    * - Hold-buffer area

@@ -8,6 +8,10 @@ failing case. The plan was then fixed, and rows DR-1 to DR-12 keep the result.
 Rows DR-13 to DR-18 came later, from a second reading of the plan and the
 requirements, and each gives how the design as now specified answers it.
 Row DR-19 came from the routed top and changed the plan's pin placement.
+Rows DR-20 to DR-31 came from a review of that change by a reviewer who had
+only the requirements, the specification and the integration notes, and who
+read figures from the routed top of run top-route-14 where the documents gave
+none. Each row gives what was checked and how it was answered.
 
 Serious marks a wrong result, a hang, or a rate or budget that the plan could
 not meet in ordinary operation. Moderate marks a rate or margin lost in a
@@ -215,6 +219,101 @@ that covers each row. The run records in ``runs/`` give the figures.
        24 port nets over the 0.32 ns slew limit and two key bits 17.5 ps
        short of setup at SS.
      - Every north and south pin stands over the spine, on M7 and M5 by
-       turns, in bit order, so that each net drops straight to its register.
+       turns, in bit order, so that each net drops straight into the spine.
      - run top-pins-1 at global route, and the routed tops of runs
        top-route-10 and top-route-11
+   * - DR-20
+     - minor
+     - The 1,041 north pins in the 59 um span need 42% of the M5 tracks and
+       57% of the M7 tracks. Adjacent pins stand at the minimum spacing and 96
+       nm or more from the straps.
+     - None needed. The pins fit, and the port nets leave M7 within 1.3 um of
+       the edge.
+     - routed top of run top-route-14, DRC clean in run top-signoff-7
+   * - DR-21
+     - minor
+     - The integration notes gave the south edge 1,049 pins at 113 nm, where
+       it has 545 at about 217 nm, so the expert buffer's side was told twice
+       the real density.
+     - The notes give each edge's pin count and pitch per layer.
+     - Integration notes, section Pins
+   * - DR-22
+     - minor
+     - The specification put the M7 straps in pairs every 5.4 um, where the
+       flow builds them every 21.6 um. At 5.4 um one strap would overlap the
+       clock trunk's M7 column.
+     - The specification gives the built pitch and its reason. The flow is
+       unchanged.
+     - Specification, section Power
+   * - DR-23
+     - minor
+     - The trunk's M7 column starts 0.86 um above the south pins, one pin
+       touching its x range, and its wide-wire rule sets 64 nm spacing against
+       the kit's 72 nm for wires wider than 32 nm.
+     - Checked. The sign-off DRC deck passes the routed top, so the spacing
+       and the pins beside the column stand.
+     - DRC in run top-signoff-7
+   * - DR-24
+     - moderate
+     - Buses from neighbours as wide as the slice must run up to 126 um
+       sideways onto the 59 um span, which costs a buffer stage of 80 to 100
+       ps at SS out of the neighbour's share, against 50 ps at the budgets' 4
+       fF.
+     - The notes give the stage cost and the reach left in each share, and
+       allow the activation buffer to retime near the slice.
+     - Integration notes, section Pins
+   * - DR-25
+     - moderate
+     - Each output is timed against 4 fF, about 23 um of wire, but a
+       converging bus loads it with 18 fF or more, which doubles the output
+       buffer's delay.
+     - The notes ask for a receiving buffer within about 20 um of each output
+       pin, or the extra load counted in the neighbour's share.
+     - Integration notes, section Pins
+   * - DR-26
+     - moderate
+     - About 380 wires cross each end of the north span, and up to 710 where
+       the responses come round the router, so a neighbour cannot abut the
+       slice. The notes gave no channel height.
+     - The notes give the channel height for each edge.
+     - Integration notes, section Pins
+   * - DR-27
+     - moderate
+     - Supply rails, M5 straps, M3 fill and the M9 straps reach up to 23 nm
+       past the north and south edges of the outline, where they can touch a
+       neighbour's shapes.
+     - The notes ask for 0.1 um clear of the outline on every layer. The flow
+       still draws the shapes past the edge, which stays listed as a weakness.
+     - Integration notes, section Pins
+   * - DR-28
+     - moderate
+     - The pins are on the kit's track grid only when the slice's origin is,
+       and the notes gave no placement grid.
+     - The notes give the origin grid, 1.728 um in x and 8.64 um in y.
+     - Integration notes, section Pins
+   * - DR-29
+     - moderate
+     - The port registers sit 100 to 220 um inside the spine, behind a buffer,
+       where the documents said each net drops straight to its register.
+     - The documents now say the nets drop into the spine. The slice's share
+       of each budget covers the wire, as sign-off and flat timing show.
+     - Integration notes, section Pins, and runs top-signoff-7 and flat-
+       timing-6
+   * - DR-30
+     - moderate
+     - The port reference moves from 434.5 ps at SS to 274.3 ps at FF. A
+       neighbour's tree that matches it at SS is early at FF, and one that
+       matches it at FF is late at SS.
+     - The notes say to match at SS and cover the FF difference with launch
+       delay for hold.
+     - Integration notes, section Clock
+   * - DR-31
+     - moderate
+     - When ``rst_n`` falls alone, ``key_ready``, ``act_req_valid``,
+       ``exp_wr_valid`` and ``count_valid`` fall through gating logic at once,
+       not on a clock edge, so a neighbour that is not reset may capture them
+       mid-change.
+     - The RTL is frozen and the behaviour matches the specified asynchronous
+       assertion. The notes tell you to reset neighbours with the slice or
+       ignore these outputs in that cycle.
+     - Integration notes, section Resets

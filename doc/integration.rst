@@ -90,7 +90,9 @@ In ``shift`` every port has 4 ns in and out.
      - 40% of the period
 
 The pins stand as follows. Every north and south pin lies over the spine, so
-that each port net drops straight to its register.
+that each port net drops straight into the spine. The port registers sit 100
+to 220 um inside, behind an input or output buffer, and the slice's share of
+each budget already covers that wire.
 
 .. list-table::
    :header-rows: 1
@@ -120,15 +122,60 @@ that each port net drops straight to its register.
      - M6, 96 nm wide
      - ``clk`` alone
 
-The 1,041 north pins and 1,049 south pins share 59 um, an average pitch of
-about 113 nm on each of the two layers. You must bring those buses to the
-slice on M5 and M7 from directly north and south, in the same order. A bus
-that arrives along the edge has no horizontal layer below M6 over the tiles,
-and the pins leave no room to turn on M5 or M7 within the span. Your router
-and activation buffer therefore need a channel north of the slice in which
-the keys and responses converge onto the span, and the expert buffer one to
-the south. Budget that convergence in your share of the port budgets. The
-west pins take M6, which runs freely over the west tiles.
+The north edge has 1,041 pins, 521 on M7 and 520 on M5, at an average pitch
+of about 113 nm on each layer. The south edge has 545 pins, 273 on M7 and
+272 on M5, at about 217 nm. Each layer keeps the order of the table, but the
+two layers interleave by up to 0.6 um where one group ends and the next
+begins, so take each pin's place from the LEF. The west edge has 89 pins on
+M6, and ``clk`` stands alone 126 um south of them.
+
+You must bring the north and south buses to the slice on M5 and M7 from
+directly north and south. A bus that arrives along the edge has no
+horizontal layer below M6 over the tiles, and the pins leave no room to turn
+on M5 or M7 within the span. The router and the activation buffer therefore
+need a channel north of the slice in which their buses converge onto the
+span, and the expert buffer one to the south. The table gives the figures
+for a neighbour as wide as the slice, with M4 and M6 free in the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - North
+     - South
+   * - Wires that cross each end of the span
+     - about 380, or about 710 at the east end if the responses come round
+       the router
+     - about 200
+   * - Channel height on M4 and M6
+     - 11 to 28 um, or 21 to 52 um
+     - 6 to 15 um
+   * - Sideways run of the outermost bit
+     - 82 um for the keys, 96 to 126 um for the responses
+     - 82 um
+
+A buffer stage that drives such a run costs about 80 to 100 ps at SS against
+about 50 ps at the budgets' assumed 4 fF. It comes out of your share of the
+budget, which then reaches about 220 um of repeated wire for the keys,
+350 um for the responses and 310 um for the writes. The activation buffer may
+retime the responses near the slice, which its latency of 1 to 32 cycles
+allows. Each output is timed against 4 fF, about 23 um of wire, so place a
+receiving buffer within about 20 um of each south pin and of ``key_ready``
+and the request pins, or count the extra load into your share.
+
+The west pins take M6, which runs freely over the west tiles. The LEF also
+shows supply pins on M6 and M8 where the straps meet the east and west
+edges. They need no connection, since the slice is fed through its M9 pads
+(see Power).
+
+Place the slice with its origin on a multiple of 1.728 um in x and 8.64 um
+in y. The M5 pins then stay on a 48 nm track grid offset 12 nm, the M7 pins
+on a 64 nm grid offset 16 nm and the west M6 pins on a 64 nm grid offset
+16 nm, as the kit's tracks require, and the rows stay aligned. Some supply
+rails, straps and fill reach up to 23 nm past the north and south edges of
+the outline, so keep your own shapes at least 0.1 um clear of the outline
+on every layer.
 
 Clock
 -----
@@ -172,6 +219,11 @@ extracted parasitics, midway between the early and late arrivals.
      - 207.2 ps
      - 159.2 ps
      - 135.5 ps
+
+The reference moves less from corner to corner than a small neighbour's
+tree does, so match your interface registers to it at SS. At FF they then
+clock early by the difference, which your launching wires and clock-to-output
+delay must cover for hold, as the second table shows.
 
 The sign-off command takes this reference from the register nearest the
 mean at each corner, so its figure can differ from the table by a picosecond
@@ -250,7 +302,12 @@ You may assert either alone at any time.
        BATCH_SIZE return to their reset values, and a START not yet taken
        by the ``clk`` domain is lost. Batches already started go on.
 
-A reset never starts a batch by itself. Interface of the slice, section
+A reset never starts a batch by itself. The assertion of ``rst_n`` is
+asynchronous at the outputs too. ``key_ready``, ``act_req_valid``,
+``exp_wr_valid`` and ``count_valid`` fall through gating logic as soon as
+``rst_n`` falls, not on a clock edge, so reset your neighbours with the slice
+or treat these outputs as unknown in the cycle in which ``rst_n`` falls.
+Interface of the slice, section
 Resets, gives the full behaviour of each reset.
 
 Register ring

@@ -482,12 +482,14 @@ redistribution layer. The VSS pads sit half a pitch off the VDD pads in both
 directions, and each pad feeds the M9 straps of its rail under it. Each SRAM
 is counted at 3 mW.
 
-The M6 and M7 straps come in pairs every 5.4 um, and the M8 and M9 straps,
-1.6 um wide, in pairs every 5 um. With the M6 and M7 pairs at 10.8 and
-21.6 um and the mesh at 20 um, the routed top dropped 6.2% of VDD from the
-feed points to the tile pins, most of it in M6 and M7, which are thin in
-ASAP7. The straps take an eighth of the M6 tracks and almost a quarter of
-the M7 tracks.
+The M6 straps come in pairs every 5.4 um, the M7 straps in pairs every
+21.6 um, and the M8 and M9 straps, 1.6 um wide, in pairs every 5 um. With
+the M6 pairs at 10.8 um and the mesh at 20 um, the routed top dropped 6.2%
+of VDD from the feed points to the tile pins, most of it in M6 and M7, which
+are thin in ASAP7. The M6 straps take an eighth of its tracks. M7 pairs
+every 5.4 um would take almost a quarter of its tracks, and they tripled
+detailed routing for 0.14 points less drop, so M7 keeps a pair every
+21.6 um, 7% of its tracks.
 
 The drops of the two levels add, so the 3% static limit is shared out.
 

@@ -11,6 +11,7 @@ set spef build/edp_tile/6_final.spef
 if {[info exists ::env(SPEF)]} {
     set spef $::env(SPEF)
 }
+# A flop's capture clock counts as late this many ps after the mean register arrival.
 set late_margin 20.0
 puts "hold_paths: $database"
 if {![file readable $database]} {
@@ -116,6 +117,9 @@ proc capture_clock {instance} {
     if {$pin eq ""} {
         return {}
     }
+    return [clock_pin_arrival $pin]
+}
+proc clock_pin_arrival {pin} {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
         return {}
@@ -127,7 +131,7 @@ proc capture_clock {instance} {
 
 # Sort one end into its path class
 proc end_class {end} {
-    global mean_arrival late_margin block late_flops
+    global mean_arrival late_margin block
     lassign $end kind instance pin
     if {$kind eq "port"} {
         return output
@@ -151,13 +155,23 @@ proc end_class {end} {
         return flop
     }
     lassign $clock name arrival
-    set offset [expr {$arrival - $mean_arrival($name)}]
-    lappend ::capture_offsets($name) $offset
-    if {$offset > $late_margin} {
-        incr late_flops($name)
+    if {$arrival - $mean_arrival($name) > $late_margin} {
         return late
     }
     return flop
+}
+
+# Measure each flop's clock arrival from the mean
+# The SRAM clocks are left out, as in the mean.
+foreach pin [all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] eq "fakeram_256x128"} {
+        continue
+    }
+    set clock [clock_pin_arrival $pin]
+    if {$clock ne ""} {
+        lassign $clock name arrival
+        lappend offsets(registers,$name) [expr {$arrival - $mean_arrival($name)}]
+    }
 }
 
 # Trace every hold buffer
@@ -174,7 +188,6 @@ set title(other) "Other pins"
 foreach class $classes {
     set buffers($class) 0
     set area($class) 0.0
-    set ends($class) {}
 }
 set mixed 0
 set done 0
@@ -209,6 +222,20 @@ foreach inst $hold_buffers {
 }
 puts "  traced $done of $hold_count, $mixed serve ends of more than one class"
 
+# Measure the capture clock of the flop ends served
+foreach {class group} {late flop flop flop scan scan} {
+    if {![dict exists $served $class]} {
+        continue
+    }
+    foreach end [dict keys [dict get $served $class]] {
+        set clock [capture_clock [lindex $end 1]]
+        if {$clock ne ""} {
+            lassign $clock name arrival
+            lappend offsets($group,$name) [expr {$arrival - $mean_arrival($name)}]
+        }
+    }
+}
+
 # Read the hold slack at each end that a hold buffer serves
 step "Reading hold slack"
 proc end_slack {end} {
@@ -233,6 +260,9 @@ foreach class $classes {
 # Follow each other end to the endpoint of its worst hold path
 # Most of these ends are gates and buffers in front of a register or a port,
 # so the endpoint beyond them shows which path the buffers serve.
+# Silence the warning of no common period between clk and ring_clk, which
+# every path search repeats.
+suppress_message STA 1010
 step "Tracing past [expr {[dict exists $served other] ? [dict size [dict get $served other]] : 0}] other ends"
 proc path_end {end} {
     lassign $end kind instance pin
@@ -254,8 +284,13 @@ foreach class $beyond_classes {
     set beyond_area($class) 0.0
     set beyond_slacks($class) {}
 }
+set done 0
 if {[dict exists $served other]} {
     foreach end [dict keys [dict get $served other]] {
+        incr done
+        if {$done % 200 == 0} {
+            puts "  traced $done"
+        }
         set endpoint [path_end $end]
         if {$endpoint eq ""} {
             set beyond($end) none
@@ -265,6 +300,7 @@ if {[dict exists $served other]} {
             set class_of($endpoint) [end_class $endpoint]
         }
         set beyond($end) $class_of($endpoint)
+        set beyond_end($end) $endpoint
         lappend beyond_slacks($beyond($end)) [end_slack $end]
     }
 }
@@ -308,18 +344,22 @@ proc slack_text {value} {
     }
     return [format "%8.1f" $value]
 }
-foreach clock {clk ring_clk} {
-    if {![info exists late_flops($clock)]} {
-        set late_flops($clock) 0
-    }
-}
-puts [format "Late capture clock: more than %.0f ps after the mean register arrival, %.1f ps for clk and %.1f ps for ring_clk (%d and %d flops)" \
-    $late_margin $mean_arrival(clk) $mean_arrival(ring_clk) $late_flops(clk) $late_flops(ring_clk)]
-foreach clock {clk ring_clk} {
-    if {[info exists capture_offsets($clock)]} {
-        set offsets [lsort -real $capture_offsets($clock)]
-        puts [format "Capture clock of the %d flop D ends on %s: %.1f to %.1f ps from the mean" \
-            [llength $offsets] $clock [lindex $offsets 0] [lindex $offsets end]]
+puts [format "Late capture clock: more than %.0f ps after the mean register arrival, which is %.1f ps on clk and %.1f ps on ring_clk" \
+    $late_margin $mean_arrival(clk) $mean_arrival(ring_clk)]
+foreach {what group} {registers registers "flop D ends" flop "scan hop ends" scan} {
+    foreach clock {clk ring_clk} {
+        if {![info exists offsets($group,$clock)]} {
+            continue
+        }
+        set sorted [lsort -real $offsets($group,$clock)]
+        set late 0
+        foreach offset $sorted {
+            if {$offset > $late_margin} {
+                incr late
+            }
+        }
+        puts [format "  clock at the %d %s on %s: %+.1f to %+.1f ps from the mean, %d late" \
+            [llength $sorted] $what $clock [lindex $sorted 0] [lindex $sorted end] $late]
     }
 }
 puts [format "%-28s %8s %10s %7s %6s %8s %8s" Class Buffers Area(um2) Share Ends Worst Median]
@@ -346,13 +386,21 @@ puts "Slack is hold slack at FF in ps, the worst over each end's paths."
 
 # Name the pins in the other class
 if {[dict exists $served other]} {
+    puts "Other ends by cell and pin"
     foreach end [dict keys [dict get $served other]] {
         lassign $end kind instance pin
         set cell [[[$block findInst $instance] getMaster] getName]
         incr other_pins($cell/$pin)
     }
     foreach key [lsort [array names other_pins]] {
-        puts "  other ends at $key: $other_pins($key)"
+        puts [format "  %-28s %6d" $key $other_pins($key)]
+    }
+}
+foreach end [lsort [array names beyond]] {
+    if {$beyond($end) eq "none"} {
+        puts "  [lindex $end 1]/[lindex $end 2] is on no timed path"
+    } elseif {$beyond($end) eq "other"} {
+        puts "  [lindex $end 1]/[lindex $end 2] leads to [join [lrange $beyond_end($end) 1 2] /]"
     }
 }
 puts "hold_paths: done"

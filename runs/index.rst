@@ -66,6 +66,10 @@ top-route-14     top       ECO route     +66.7      0          +5.7      0      
 top-signoff-7    top       sign-off      +61.1      0          +1.6      none         0      37,112  top-signoff-7
 flat-timing-5    both      flat timing   +5.5       0          -1.6      none         none   none    flat-timing-5
 flat-timing-4    both      flat timing   +5.5       0          +1.0      none         none   none    flat-timing-4
+flat-timing-6    both      flat timing   +5.5       0          +2.3      none         none   none    flat-timing-6
+top-route-15     top       ECO repair    not run    not run    not run   0            none   none    top-route-15
+top-route-16     top       ECO route     +71.4      0          +5.8      0            0      37,280  top-route-16
+top-signoff-8    top       sign-off      +65.4      0          +5.8      none         none   37,280  top-signoff-8
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and

@@ -185,6 +185,22 @@ The tile is about 22,000 cells and three SRAMs.
    * - Ring node
      - Serves TILE_STATUS and passes other frames on.
 
+The run fetch counts, for each run, the rows it has read and the stream
+select has not yet popped, and holds that run's reads while the count is
+five, the depth of its queue. Every bench run reaches this limit, but the
+limit only paces the reads. The fetch reads at most one row and the select
+pops at most one in each cycle, so the rows outstanding over both runs grow
+only while the select waits for a row still in flight, and it waits only on
+a run that holds no row. In every simulation of the fetch and the select,
+with or without the limit, at most seven rows are outstanding and a queue
+holds at most five, so no row is ever overwritten. Without the limit some
+reads would leave a few cycles sooner, and you would see a batch sorted a
+few cycles sooner with the same result. The memory port enables the source
+SRAM only for the fetch's own reads, to save power. An extra read in an idle
+cycle would change no output, because a read writes nothing, the fetch takes
+the SRAM's output only in the second cycle after one of its reads, and no
+write or drain read ever goes to the SRAM that the merge reads.
+
 Spine (``edp_spine``)
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -27,7 +27,7 @@ TILE_VIEWS := $(TILE)/edp_tile.lef $(foreach corner,slow typical fast,$(TILE)/ed
 	tile-views tile-netlist \
 	top-synth top-floorplan top-pdn top-scan top-place top-stitch top-htree top-cts top-groute top-route top-eco \
 	top-final \
-	top-netlist
+	top-netlist views
 
 all: tile top
 
@@ -253,7 +253,7 @@ $(TOP)/6_final.v: $(STAMPS)/top-netlist.sha
 top: top-final top-netlist
 
 # Layout pictures
-images: $(TILE)/edp_tile.png $(TOP)/edp_slice.png
+images: $(TILE)/edp_tile.png $(TOP)/edp_slice.png $(TOP)/edp_slice_clock.png
 INPUTS_tile-image := $(TILE)/6_final.def flow/layout_image.py
 $(TILE)/edp_tile.png: $(STAMPS)/tile-image.sha
 	klayout -zz -r flow/layout_image.py -rd layout=$(TILE)/6_final.def \
@@ -261,6 +261,10 @@ $(TILE)/edp_tile.png: $(STAMPS)/tile-image.sha
 INPUTS_top-image := $(TOP)/6_final.def $(TILE)/edp_tile.lef flow/layout_image.py
 $(TOP)/edp_slice.png: $(STAMPS)/top-image.sha
 	klayout -zz -r flow/layout_image.py -rd layout=$(TOP)/6_final.def \
+		-rd lefs="$(CELL_LEFS) $(TILE)/edp_tile.lef" -rd png=$@
+INPUTS_top-clock-image := $(TOP)/6_final.def $(TILE)/edp_tile.lef flow/clock_image.py
+$(TOP)/edp_slice_clock.png: $(STAMPS)/top-clock-image.sha
+	klayout -zz -r flow/clock_image.py -rd layout=$(TOP)/6_final.def \
 		-rd lefs="$(CELL_LEFS) $(TILE)/edp_tile.lef" -rd png=$@
 
 # Early sign-off of constraints and taps
@@ -274,7 +278,61 @@ early-top: $(TOP)/1_synth.v
 # Both levels are built to GDS first. The sign-off command judges each level,
 # and scripts/signoff.sh runs the checks that it does not make.
 signoff: tile top
-	scripts/signoff.sh
+	scripts/signoff.sh; verdict=$$?; \
+	$(MAKE) --no-print-directory views || { echo "signoff: the hand-off views failed"; verdict=1; }; \
+	exit $$verdict
+
+# Hand-off views
+# build/views gathers both levels for chip integration, from the final
+# databases and the sign-off extraction, so sign-off must have judged the same
+# databases. flow/views.tcl writes the top's timing models and abstract and
+# each level's resolved constraints, one session for each corner and mode.
+# scripts/views.sh copies the rest, with the flat timing reports, and writes
+# the README. make signoff builds the views after scripts/signoff.sh and fails
+# when either fails.
+VIEWS := build/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+TILE_EXTRACTION := $(foreach process,SS TT FF,build/signoff/edp_tile/parasitics/$(process).spef)
+TOP_EXTRACTION := $(foreach process,SS TT FF,build/signoff/edp_slice/parasitics/$(process).spef)
+TOP_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/edp_slice/edp_slice_$(corner).lib)
+VIEW_CONSTRAINTS := $(foreach design,edp_tile edp_slice,$(foreach mode,$(VIEW_MODES),\
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(design)/$(design)_$(mode)_$(corner).sdc)))
+views: $(VIEWS)/edp_slice/edp_slice.lef $(TOP_MODELS) $(VIEW_CONSTRAINTS) $(TILE_VIEWS) \
+	$(TILE)/6_final.gds $(TILE)/6_final.v $(TOP)/6_final.gds $(TOP)/6_final.v \
+	$(TILE_EXTRACTION) $(TOP_EXTRACTION) build/flat/flat_timing.rpt scripts/views.sh
+	@echo "== hand-off views, copies and README"
+	scripts/views.sh
+
+# Stop at a missing sign-off extraction, which only sign-off writes
+$(TILE_EXTRACTION) $(TOP_EXTRACTION) build/flat/flat_timing.rpt:
+	@echo "views: $@ is missing, run make signoff first"; exit 1
+
+# Top, timing models and abstract, one corner a session
+$(VIEWS)/edp_slice/edp_slice.lef $(VIEWS)/edp_slice/edp_slice_slow.lib &: $(TOP)/6_final.odb $(TOP)/6_final.spef \
+	$(TILE_VIEWS) flow/views.tcl flow/edp_slice.sdc $(COMMON)
+	@echo "== top views, slow"
+	@mkdir -p $(VIEWS)/logs
+	DESIGN=edp_slice CORNER=slow $(OPENROAD) -log $(VIEWS)/logs/edp_slice_slow.log flow/views.tcl
+$(VIEWS)/edp_slice/edp_slice_typical.lib $(VIEWS)/edp_slice/edp_slice_fast.lib: $(VIEWS)/edp_slice/edp_slice_%.lib: \
+	$(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_VIEWS) flow/views.tcl flow/edp_slice.sdc $(COMMON)
+	@echo "== top views, $*"
+	@mkdir -p $(VIEWS)/logs
+	DESIGN=edp_slice CORNER=$* $(OPENROAD) -log $(VIEWS)/logs/edp_slice_$*.log flow/views.tcl
+
+# Each level's constraints, one mode and corner a session
+# The stem is the mode and the corner, such as func_slow.
+$(VIEWS)/edp_tile/edp_tile_%.sdc: $(TILE)/6_final.odb $(TILE_EXTRACTION) flow/views.tcl flow/edp_tile.sdc $(COMMON)
+	@echo "== tile constraints, $*"
+	@mkdir -p $(VIEWS)/logs
+	DESIGN=edp_tile VIEW_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) -log $(VIEWS)/logs/edp_tile_$*.log flow/views.tcl
+$(VIEWS)/edp_slice/edp_slice_%.sdc: $(TOP)/6_final.odb $(TILE_VIEWS) $(TOP_EXTRACTION) flow/views.tcl \
+	flow/edp_slice.sdc $(COMMON)
+	@echo "== top constraints, $*"
+	@mkdir -p $(VIEWS)/logs
+	DESIGN=edp_slice VIEW_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) -log $(VIEWS)/logs/edp_slice_$*.log flow/views.tcl
 
 # Trial synthesis of the tile at both merge widths, in scratch variants
 tile-trials:

@@ -301,7 +301,7 @@ that covers each row. The run records in ``runs/`` give the figures.
        timing-6
    * - DR-30
      - moderate
-     - The port reference moves from 434.5 ps at SS to 274.3 ps at FF. A
+     - The port reference moves from 435.6 ps at SS to 275.1 ps at FF. A
        neighbour's tree that matches it at SS is early at FF, and one that
        matches it at FF is late at SS.
      - The notes say to match at SS and cover the FF difference with launch

@@ -192,8 +192,9 @@ The port budgets count from one reference per clock and corner, the mean
 ``clk`` arrival at the spine's registers. The slice's own tree delays its
 registers by about half a period, so you must clock your interface
 registers at that phase, not at the ``clk`` pin. The figures below are
-measured from the ``clk`` and ``ring_clk`` pins on the routed slice with its
-extracted parasitics, midway between the early and late arrivals.
+measured from the ``clk`` and ``ring_clk`` pins on the routed slice of run
+release-1 with the flow's extraction, midway between the early and late
+arrivals, by ``scripts/port_reference.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -204,21 +205,21 @@ extracted parasitics, midway between the early and late arrivals.
      - TT
      - FF
    * - ``clk`` port reference, ``func``
-     - 434.5 ps
-     - 330.7 ps
-     - 274.3 ps
+     - 435.6 ps
+     - 331.6 ps
+     - 275.1 ps
    * - ``clk`` port reference, ``shift``
-     - 431.9 ps
-     - 330.3 ps
-     - 274.0 ps
+     - 432.3 ps
+     - 330.5 ps
+     - 274.2 ps
    * - ``ring_clk`` port reference, ``func``
-     - 208.6 ps
-     - 159.9 ps
-     - 135.7 ps
+     - 209.3 ps
+     - 160.4 ps
+     - 136.0 ps
    * - ``ring_clk`` port reference, ``shift``
-     - 207.2 ps
-     - 159.2 ps
-     - 135.5 ps
+     - 207.8 ps
+     - 159.6 ps
+     - 135.8 ps
 
 The reference moves less from corner to corner than a small neighbour's
 tree does, so match your interface registers to it at SS. At FF they then
@@ -369,13 +370,15 @@ the feed points comes on top of that.
      - Measured, VDD and VSS
    * - Tile, from its M5 pins to its cells
      - 1%
-     - 0.57%, from the tile's sign-off
+     - 0.53% and 0.57%, from the tile's sign-off
    * - Top, from the M9 feed points to the tile pins
      - 2%
      - 1.53% and 1.96%, from ``scripts/flat_ir.tcl``
    * - Flat, from a feed point to any cell
      - 3%
      - 1.99% and 2.48%, from ``scripts/flat_ir.tcl``
+
+The figures are from run release-1.
 
 Each SRAM is counted at 3 mW, 36 mW for the 12, as the specification
 estimates, because the SRAM model is an abstract. The logic's power comes

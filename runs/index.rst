@@ -70,6 +70,12 @@ flat-timing-6    both      flat timing   +5.5       0          +2.3      none   
 top-route-15     top       ECO repair    not run    not run    not run   0            none   none    top-route-15
 top-route-16     top       ECO route     +71.4      0          +5.8      0            0      37,280  top-route-16
 top-signoff-8    top       sign-off      +65.4      0          +5.8      none         none   37,280  top-signoff-8
+tile-hold-1      tile      report        not timed  not timed  +2.3      none         none   none    tile-hold-1
+release-1        tile      sign-off      +1.5       0          +2.3      none         0      26,124  release-1
+release-1        top       ECO route     +71.4      0          +5.8      0            0      37,280  release-1
+release-1        top       sign-off      +65.4      0          +5.8      none         0      37,280  release-1
+release-1        both      flat timing   +5.5       0          +2.3      none         none   none    release-1
+views-1          both      views         +65.4      0          +5.8      none         none   none    views-1
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and

@@ -136,3 +136,13 @@ this run's final databases with ``flow/layout_image.py`` and
 ``flow/clock_image.py`` of commit 7b9fb40. The sign-off DRC ran on a sample
 of windows, as it does by default (36 of the tile's 171 and 175 of the
 top's 874).
+
+Release runs
+------------
+
+``signoff run --release`` on each level of this build (6 jobs): the tile
+gives SIGNOFF PASS with 28 checks. The top gives SIGNOFF FAIL with 29 checks
+passing and ``ir`` failing, since the release bars allow no open item::
+
+  SIGNOFF PASS edp_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL edp_slice (not signed off): 29 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt

@@ -8,23 +8,58 @@ token's 2,048-bit activation shard into the expert buffer at one 512-bit beat
 per cycle. Four hardened sorting tiles (`edp_tile`, three SRAMs each) sit in
 mirrored pairs around a flat spine in the top `edp_slice`.
 
-![The slice after its clock tree stage, run top-cts-1](runs/edp_slice_cts.png)
+![The slice as built in run release-1: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
 
-The design is not signed off. The tile partition `edp_tile` gives SIGNOFF
-PASS on its own (runs tile-signoff-2 to tile-signoff-5, routed in run
-tile-route-1). The top's north and south pins stand over the spine
-(DR-19), which took 24% of the wire out of the top and closed the port
-paths. `make top` builds the top to GDS unattended. Its ECO stage repairs
-on the routed wires, splits slow clock leaves, and routes the whole die
-again (run top-route-14). The top's sign-off run (top-signoff-7) passes 29
-checks and fails none, so it ends in SIGNOFF OPEN. The one open check is IR
-drop, read with the tiles' current drawn at the middle of their supply pins
-(a `tool:` row, with the project's flat drop check standing in). Flat
-timing misses hold at FF by 1.6 ps on two input-port paths (run
-flat-timing-5), and every other project check passes. `signoff/pending`
-lists every open item with its figure.
+The design is built and signed off as far as the sign-off command can
+serve it. Release 1.0 rests on run release-1, a whole `make signoff` of
+commit 8c678cc from a clean checkout (3 hours 18 minutes). The tile
+partition `edp_tile` gives SIGNOFF PASS on its own, with `--release` too.
+The top `edp_slice` gives SIGNOFF OPEN, with 28 checks passing and only IR
+drop open. That check draws each tile's current at the middle of its supply
+pins, so it stands as a `tool:` row in `signoff/pending`, and the project's
+flat drop check stands in for it (1.99% of VDD and 2.48% of VSS flat,
+against 3%). Every project check passes, flat timing over both levels
+included. `make views` builds the hand-off views for chip integration, and
+the integration notes in `doc/integration.rst` give what the views do not
+say.
 
-![The routed slice, run top-route-14](runs/edp_slice_route.png)
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It rests on run release-1, a whole
+`make signoff` of commit 8c678cc from a clean checkout, and on run views-1,
+`make views` of commit 7b9fb40 over the same build folder. The commits
+between them and the release change documents, run records and the view
+scripts only, and no stage's inputs, so make rebuilds nothing for them.
+
+| Level | Sign-off command | `signoff run --release` | Open |
+|---|---|---|---|
+| `edp_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | nothing |
+| `edp_slice` | SIGNOFF OPEN, 28 checks pass, open `ir` | SIGNOFF FAIL, 29 checks pass, fails `ir` (release bars allow nothing open) | `ir`, a `tool:` row |
+
+The one open item stays in `signoff/pending`. The command's IR check draws
+each tile's whole current where the tile meets the top's grid nearest its
+middle, and reads 3.05% of VDD and 3.59% of VSS against the top's 2% share.
+Drawn along the tile's pins by the tile's own power map, the same grid
+drops 1.53% and 1.96% at the top and 1.99% and 2.48% flat, against 3%
+(`scripts/flat_ir.tcl`). Every project check passes. The SRAM's timing and
+power rest on its abstract typical view.
+
+`make views` builds the hand-off into `build/views`, with a README that
+names every file and the run that made it.
+
+| View | Tile, in `build/views/edp_tile` | Slice, in `build/views/edp_slice` |
+|---|---|---|
+| GDS | `edp_tile.gds` | `edp_slice.gds`, the tiles merged in |
+| LEF abstract | `edp_tile.lef` | `edp_slice.lef` |
+| Liberty, SS, TT and FF | `edp_tile_{slow,typical,fast}.lib` | `edp_slice_{slow,typical,fast}.lib` |
+| Verilog netlist | `edp_tile.v` | `edp_slice.v` |
+| SPEF, sign-off extraction | `edp_tile_{slow,typical,fast}.spef` | `edp_slice_{slow,typical,fast}.spef` |
+| SDC, resolved, per mode and corner | `edp_tile_{func,shift}_{slow,typical,fast}.sdc`, the tile's port budgets | `edp_slice_{func,shift}_{slow,typical,fast}.sdc` |
+| Flat timing reports | `build/views/flat_timing`, by path class, mode and corner, with the worst paths | |
+
+The integration notes (`doc/integration.rst`) give the clock phase at each
+port group per corner, the pins, the power pads, the H-tree, the scan chains,
+the ring, the resets and what is not signed off.
 
 ## RTL freeze
 
@@ -34,51 +69,48 @@ named in its commit.
 
 ## Status
 
-Each row names the run behind its figure. Runs before a level's clock tree
-are timed with ideal clocks, and later runs with the trees propagated. All
-timing has scan flops, 5% derates and 27 ps of setup uncertainty.
+Each row names the run behind its figure. Most come from run release-1,
+the whole `make signoff` of commit 8c678cc from a clean checkout. All timing
+has scan flops, 5% derates and 27 ps of setup uncertainty, with the clock
+trees propagated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench, both levels | every run passes | 10 of 10 runs pass | `signoff --only bench`, ad5f6f8 |
-| Row beats per 1,000 cycles | at least 1,000 | 1,000 | workload run, ad5f6f8 |
-| Sort cycles, 4,096 keys | at most 2,304 at W = 4 | 2,194 | sort_time run, ad5f6f8 |
-| Mutants caught, slice | 85% and 70% of control | 93.3% and 90% | `signoff --only mutants`, ad5f6f8 |
-| Mutants caught, tile | 85% and 70% of control | 96.7% and 95% | `signoff --only mutants`, ad5f6f8 |
-| Line and branch coverage, slice | 90% each | passes | `signoff --only coverage`, ad5f6f8 |
-| Tile cells | about 22,000 planned | 21,883 after synthesis | trial-synthesis, 0e089b7 |
-| Spine cells | about 15,000 planned, 30,000 ceiling | 26,156 after synthesis | place-1 |
-| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-signoff-5, 7e58ccc |
-| Tile setup and hold, sign-off extraction | 0 ps or better | +1.5 ps at SS, +2.3 ps hold at FF | tile-signoff-2 |
-| Tile static IR drop | 1% | 0.57% | tile-signoff-2 |
-| Tile power, workload | none set | 21.9 mW, 18.5 mW of it SRAMs (estimate) | tile-signoff-2 |
+| Bench, both levels | every run passes | 10 of 10 runs pass at each level | release-1, 8c678cc |
+| Row beats per 1,000 cycles | at least 1,000 | 1,000 | release-1, workload run |
+| Sort cycles, 4,096 keys | at most 2,304 at W = 4 | 2,194 | release-1, sort_time run |
+| Mutants caught, slice | 85% and 70% of control | 96.7% and 90% | release-1 |
+| Mutants caught, tile | 85% and 70% of control | 96.7% and 95% | release-1 |
+| Line and branch coverage, slice | 90% each | 100% and 99.7% | release-1 |
+| Tile cells | about 22,000 planned | 21,883 after synthesis | release-1 |
+| Spine cells | about 15,000 planned, 30,000 ceiling | 26,162 after synthesis | release-1 |
+| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release` | release-1 |
+| Tile setup and hold, sign-off extraction | 0 ps or better | +1.5 ps at SS, +2.3 ps hold at FF | release-1 |
+| Tile static IR drop, sign-off | 1% | 0.53% VDD, 0.57% VSS | release-1 |
+| Tile power, workload | none set | 21.9 mW, 18.5 mW of it SRAMs (estimate) | release-1 |
 | Tile utilization | 53% | 52.8% placed, 56.7% routed | place-1, tile-route-1 |
-| Tile clock arrival at SS | 250 ps target | 194.6 ps mean over its registers, routed | tile views, 342beb5 |
-| Tile scan shift, routed netlist | every chain flushes | 5 of 5 chains | `scripts/scan_shift.sh`, ade04f9 |
+| Tile clock arrival at SS | 250 ps target | 194.6 ps mean over its registers, routed | release-1, tile views |
 | Channel between tiles | at most 10 um | 8.31 um | place-1 |
-| SLVT share, tile | at most 35% | 0.60% of cells | `scripts/check_cells.tcl` on tile-route-1 |
-| Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers | `scripts/check_cells.tcl` on tile-route-1 |
-| Top setup and hold at global route | 0 ps or better | +44.0 ps at SS, +4.4 ps hold at FF, after repair | top-route-11, 35e5033 |
-| Top global-route overflow | 0 | 0 | top-route-11, 35e5033 |
-| Top detailed-route violations | 0 | 0 after 7 passes, 0 after the ECO's 7 | top-route-11, top-route-14, d966a2a |
-| Top spine scan hops across clock leaves | none set | 1,226 of 9,359, from 7,090 | top-cts-2, 436520b |
-| Top static drop, feed pads to tile pins | 2% | 1.53% VDD, 1.96% VSS, by `scripts/flat_ir.tcl` | top-signoff-7 database |
-| Top router violations, sign-off | 0 | 0 | top-signoff-7, d966a2a |
-| Top setup and hold, sign-off extraction | 0 ps or better | +61.1 ps setup, +1.6 ps hold | top-signoff-7 |
-| Top slew | 0.32 ns | 0 pins over, worst 0.294 ns at SS | top-signoff-7 |
-| Top clock slew | 60 ps | 0 pins over, worst 57.8 ps at TT | top-signoff-7 |
-| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, none fails, open ir (`tool:`) | top-signoff-7, d966a2a |
-| Top static IR drop, sign-off | 2% | 3.05% VDD, 3.59% VSS, tiles drawn at their centre rows (`tool:` row) | top-signoff-7 |
-| Top clocks, sign-off | ports within 5% of the period of the mean | passes | top-signoff-7 |
-| Flat setup at SS, func | 0 ps or better | +5.5 ps, inside a tile | flat-timing-5 |
-| Flat hold at FF, func and shift | 0 ps or better | -1.6 ps func on 2 input-port paths, +2.3 ps shift | flat-timing-5 |
-| Tap arrival spread | 20 ps | 1.0 ps at SS | flat-timing-5 |
-| Insertion delay, clk pin to any flop | 595 ps | 484.2 ps at SS, 517.1 ps late | flat-timing-5 |
-| Skew over both levels | 100 ps | 79.5 ps | flat-timing-5 |
-| SLVT share, top | at most 35% | 6.85% by area | `scripts/check_cells.tcl`, top-signoff-7 database |
-| Hold buffers, top | under 8% of cell area | 6.25%, 5,144 buffers | `scripts/check_cells.tcl`, top-signoff-7 database |
-| Static IR drop, flat | 3% | 1.99% VDD, 2.48% VSS | `scripts/flat_ir.tcl`, top-signoff-7 database |
-| Scan shift, routed top | every chain flushes | 9 of 9 chains, two-state simulation | `scripts/scan_shift.sh`, top-signoff-7 database |
+| SLVT share, tile and top | at most 35% | 0.60% of tile cells, 6.88% of top cell area | release-1, `scripts/check_cells.tcl` |
+| Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers, 4.68% of them on scan hops | release-1, tile-hold-1 |
+| Hold buffers, top | under 8% of cell area | 6.43%, 5,302 buffers | release-1, `scripts/check_cells.tcl` |
+| Top detailed-route violations | 0 | 0 after 7 passes, 0 after the ECO's 6 | release-1 |
+| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, none fails, open ir (`tool:`) | release-1 |
+| Top setup and hold, sign-off extraction | 0 ps or better | +65.4 ps setup, +5.8 ps hold at FF | release-1 |
+| Top slew | 0.32 ns | 0 pins over, worst 0.294 ns at SS | release-1 |
+| Top clock slew | 60 ps | 0 pins over, worst 43.4 ps at TT | release-1 |
+| Top static IR drop, sign-off | 2% | 3.05% VDD, 3.59% VSS, tiles drawn at their centre rows (`tool:` row) | release-1 |
+| Top static drop, feed pads to tile pins | 2% | 1.53% VDD, 1.96% VSS, by `scripts/flat_ir.tcl` | release-1 |
+| Static IR drop, flat | 3% | 1.99% VDD, 2.48% VSS | release-1, `scripts/flat_ir.tcl` |
+| Flat setup at SS, func | 0 ps or better | +5.5 ps, inside a tile | release-1, flat timing |
+| Flat hold at FF, func and shift | 0 ps or better | +2.3 ps inside a tile, +4.3 ps at the input ports | release-1, flat timing |
+| Tap arrival spread | 20 ps | 1.4 ps at SS | release-1, flat timing |
+| Insertion delay, clk pin to any flop | 595 ps | 484.7 ps at SS, 517.5 ps late | release-1, flat timing |
+| Skew over both levels, clk | 100 ps | 79.8 ps | release-1, flat timing |
+| Skew over both levels, ring_clk | 100 ps | 26.0 ps, insertion 216.7 ps | release-1, flat timing |
+| Scan shift, routed netlists | every chain flushes | 5 of 5 tile chains, 9 of 9 top chains | release-1, `scripts/scan_shift.sh` |
+| Four-state reset check | no control output unknown | passes | release-1, `scripts/reset_xcheck.sh` |
+| Hand-off views, loaded as an integrator would | equal to sign-off | within 0.05 ps of sign-off in 16 sessions, LEF and GDS pins and outlines match | views-1, 7b9fb40 |
 
 Every open item of the sign-off command and of the project's own checks
 stands in `signoff/pending` with its figure. Run records and the table of
@@ -86,37 +118,45 @@ runs are in `runs/`.
 
 ## Known weaknesses
 
-- The slice's mutant run passes its bars (29 of 30 and 18 of 20 caught)
-  but leaves two kinds of survivor. With `full_a` stuck at 0 in the tile's
-  run fetch, a read may go to run A while its queue is full. In 2.7 million
-  random merge passes the queue never held more than 5 rows, so the mutant
-  only lets a sort finish a few cycles sooner, within the specified bound.
-  With `read_issue` stuck at 1 in a memory port, the SRAM also reads in idle
-  cycles, and no unit takes that data. A bench assertion on each rule catches
-  both in RTL simulation, but the bench may not reach inside the design, and
-  the mutant check runs it on a flattened netlist, so neither counts. That
-  the queue cannot overflow rests on simulation alone.
+- The sign-off command's IR check draws each tile's power at the middle of
+  its supply pins, so the top's share reads 3.05% of VDD and 3.59% of VSS
+  against 2% (run release-1). The project's flat check, which draws the
+  tile's current along its pins by the tile's own power map, reads 1.53%
+  and 1.96%. This stands as a `tool:` row in `signoff/pending`, and the top
+  fails `signoff run --release` on it.
+- The slice's mutant run passes its bars but leaves two kinds of survivor,
+  `full_a` stuck at 0 in the tile's run fetch and `read_issue` stuck at 1 in
+  a memory port. Neither changes any output. The first only lets the fetch
+  read a few rows sooner, and in every simulation with or without it a run
+  queue held at most five rows, but no proof covers all inputs. The second
+  adds idle SRAM reads whose data no unit takes. No test from the ports can
+  catch either, and the specification's tile section gives the argument.
+- Flat hold at FF keeps 2.3 ps inside a tile and 4.3 ps at the input ports,
+  and the tile's setup at SS 1.5 ps. Flat timing uses the flow's extraction,
+  which leaves out via resistance.
+- The tile's hold buffers take 7.90% of its cell area against 8%, 4.68% of
+  it on scan hops (run tile-hold-1). The tile's clock tree stage prints 3,215
+  of its 3,930 hold buffers, since its name match misses those inside the
+  hierarchy. The project's cell check counts them all.
 - The ECO stage routes the whole die again after any repair, which costs
-  about 35 minutes at the top. It repairs on the routed extraction, with
-  the nets that it changes timed on placement estimates, which leave out
-  the router's detours. One input-port path that it read at 12 ps or more
-  of hold ends at +1.7 ps at the top and -1.6 ps flat (run flat-timing-5).
-- The top's hold margin at FF in sign-off is 1.6 ps, and its worst clock
-  slew 57.8 ps at TT against 60 ps, on a leaf that read under the ECO
-  stage's 55 ps threshold before the die was routed again (run
-  top-signoff-7).
-- The `ring_clk` taps spread 23.6 ps over the four tiles. No limit is set
+  about 40 minutes at the top. It times the nets that its hold repair
+  changes with no wire, which costs about 250 more hold buffers than a
+  placement estimate.
+- The `ring_clk` taps spread 24.2 ps over the four tiles. No limit is set
   for them, and the flat timing script reports the figure only.
 - The north and south pins stand in a 59 um span over the spine, 1,041 of
   them on the north edge, so the neighbours must bring those buses in from
-  directly north and south.
-- The sign-off command's IR check draws each tile's power at the middle of
-  its supply pins, so the top's share reads 3.05% of VDD and 3.59% of VSS
-  against 2%. The project's flat check, which draws the tile's current
-  along its pins by the tile's own power map, reads 1.53% and 1.96%. This
-  stands as a `tool:` row in `signoff/pending`.
+  directly north and south through a channel (design review DR-24 to
+  DR-28).
+- Supply rails, M5 straps, M3 fill and the M9 straps reach up to 23 nm past
+  the north and south edges of the outline. The integration notes ask for
+  0.1 um of clearance. The flow still draws them there.
+- The handshake outputs fall through gating logic as soon as `rst_n` falls,
+  not on a clock edge (DR-31).
 - The top's scan flush runs two-state, in Verilator. Icarus gave no verdict
   within 12 minutes at the top.
+- The SRAM model is an abstract with a typical view only, so every path
+  through it and its power are estimates.
 
 ## Test command
 
@@ -127,9 +167,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a planted fault), and the top's
-synthesis with its early sign-off. On commit 4feade5 it passed in 9
+synthesis with its early sign-off. On commit 31a1428 it passed in 10
 minutes in a fresh clone on this machine's 15 cores, with an empty home
-folder.
+folder, while other runs shared the machine.
 
 ## Building
 
@@ -137,8 +177,9 @@ folder.
 |---|---|
 | `make tile` | Tile synthesis to GDS, its netlist, and its LEF and per-corner Liberty views |
 | `make top` | Top synthesis, floorplan, scan, H-tree and clock trees, routing, timing ECO and GDS |
-| `make signoff` | Both levels to GDS, then `scripts/signoff.sh`: the sign-off command at each level and the project's own checks |
-| `make images` | Layout pictures of both levels |
+| `make signoff` | Both levels to GDS, then `scripts/signoff.sh`: the sign-off command at each level and the project's own checks, then the hand-off views |
+| `make views` | The hand-off views in `build/views`, after `make signoff` |
+| `make images` | Layout pictures of both levels, and the top's clock trunk and H-tree |
 | `make early` | Early sign-off of both levels |
 | `make tile-trials` | Trial synthesis of the tile at both merge widths |
 
@@ -153,9 +194,12 @@ The project's own checks cover what the sign-off command does not measure.
 |---|---|
 | `scripts/check_floorplan.tcl` | Die, utilization, channel, macro places, keep-outs, pin sides, scan flops and gates |
 | `scripts/check_targets.sh` | SLVT share, hold-buffer area and flat static IR drop, each with its planted faults |
-| `scripts/flat_timing.sh` | Flat timing of both levels by path class in func and shift at SS and FF, with insertion, skew and tap spread |
+| `scripts/flat_timing.sh` | Flat timing of both levels by path class in func and shift at SS and FF, with insertion, skew of both clocks and tap spread |
 | `scripts/scan_shift.sh` | A flush through every scan chain of a routed netlist |
 | `scripts/reset_xcheck.sh` | The four-state reset simulation |
+| `scripts/port_reference.tcl` | The top's port reference per clock, mode and corner, which flat timing takes |
+| `scripts/load_views.sh` | Loads the hand-off views as an integrator would and compares them with sign-off, LEF and GDS with the database |
+| `scripts/hold_paths.tcl` | Sorts a level's hold buffers by the pins they serve (a report) |
 
 ## Tools
 

@@ -22,7 +22,7 @@ CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLAT
 CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_VIEWS := $(TILE)/edp_tile.lef $(foreach corner,slow typical fast,$(TILE)/edp_tile_$(corner).lib)
 
-.PHONY: all ci signoff tile top images early early-tile early-top tile-trials clean-tile clean-top FORCE \
+.PHONY: all ci signoff record tile top images early early-tile early-top tile-trials clean-tile clean-top FORCE \
 	tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-stitch tile-cts tile-route tile-final \
 	tile-views tile-netlist \
 	top-synth top-floorplan top-pdn top-scan top-place top-stitch top-htree top-cts top-groute top-route top-eco \
@@ -89,10 +89,12 @@ $(TILE)/3_stitch_chains.tsv: $(TILE)/3_stitch.odb ;
 
 # Tile, clock tree and timing repair
 tile-cts: $(TILE)/4_cts.odb
-INPUTS_tile-cts := $(TILE)/3_stitch.odb flow/tile_cts.tcl flow/edp_tile.sdc $(COMMON)
+INPUTS_tile-cts := $(TILE)/3_stitch.odb $(TILE)/3_stitch_chains.tsv flow/tile_cts.tcl flow/scan_reorder.tcl \
+	flow/edp_tile.sdc $(COMMON)
 $(TILE)/4_cts.odb: $(STAMPS)/tile-cts.sha
 	@echo "== tile clock tree"
 	DESIGN=edp_tile $(OPENROAD) -log $(TILE)/logs/4_cts.log flow/tile_cts.tcl
+$(TILE)/4_cts_chains.tsv: $(TILE)/4_cts.odb ;
 
 # Tile, routing
 tile-route: $(TILE)/5_route.odb
@@ -281,6 +283,16 @@ signoff: tile top
 	scripts/signoff.sh; verdict=$$?; \
 	$(MAKE) --no-print-directory views || { echo "signoff: the hand-off views failed"; verdict=1; }; \
 	exit $$verdict
+
+# Record the sign-off figures
+# The sign-off command writes its main figures into runs/signoff.csv, which
+# make signoff's record check then compares with. Run this only after a change
+# that moves the figures, and commit the file with the change. Each level's
+# run goes where make signoff puts it, since the top's levels check reads the
+# tile's run there.
+record: tile top
+	$(SIGNOFF) run signoff/edp_tile.toml --record -j 14 --out build/signoff/edp_tile
+	$(SIGNOFF) run signoff/edp_slice.toml --record -j 14 --out build/signoff/edp_slice
 
 # Hand-off views
 # build/views gathers both levels for chip integration, from the final

@@ -481,10 +481,67 @@ each gate that drives more than 96 registers, one copy for each band of the
 spine, and then delays every register group to the latest group's mean
 arrival with buffers ahead of its gate. The tiles take the same delay from a
 buffer ahead of both H-tree branches, which keeps the taps matched. Run
-top-cts-1 gives the figures. Inside the tile the SRAM clock
-pins are tapped ahead of the flops, which helps both the SRAM's 50 ps hold and
-its 218 ps read. ``ring_clk`` is built by the ordinary tree builder and
-balanced at the four tile pins.
+top-cts-1 gives the figures. ``ring_clk`` is built by the ordinary tree
+builder and balanced at the four tile pins.
+
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's ``clk`` pin feeds three kinds of sink. The synthesis gives 28
+clock gates, which hold 3,680 of the tile's 4,371 flops. Three gates drive 256
+flops each, 22 drive 128 and three drive 32, each group spread over up to
+43 x 36 um beside the gate's logic. The other 691 flops are free, and the
+three SRAM clock pins sit at the top corner of each SRAM's pin edge, SRAM A's
+near the tile's north edge. ``ring_clk`` reaches 123 flops of its own.
+
+=================================  ====================  ====================
+Sink                               Count                 Placed by
+=================================  ====================  ====================
+Clock gates, as synthesised        28                    the placer, beside
+                                                         their enables
+Flops behind the gates             3,680                 the placer
+Free flops                         691                   the placer
+SRAM clock pins                    3                     the floorplan
+``ring_clk`` flops                 123                   the placer
+=================================  ====================  ====================
+
+You build the tree in four steps, in the clock tree stage.
+
+#. The flow takes the SRAM clock pins off ``clk``, so that the tree builder
+   does not give them a macro tree of their own.
+#. It copies every gate that drives more than 32 flops. The gate's flops are
+   cut in halves across the longer side of their box until each part holds
+   32 or fewer, and each copy stands at the centre of its part, with the
+   gate's enable and test enable. The 28 gates become 115. A gate of 128
+   flops had a tree of its own below it that put its flops about 120 ps
+   after the gate's clock pin, which took that much from every enable path.
+#. The tree builder builds the free flops' tree, the tree above the gates
+   and a small tree below each gate, and balances the gated trees against
+   the free one with delay buffers.
+#. Each SRAM clock pin gets a pair of buffers of its own, a source buffer
+   beside the chosen tree net's driver and a second one beside the pin. The
+   flow chooses the net whose arrival puts the pin about 70 ps ahead of the
+   flops' mean, and chooses again from the pair's measured delay. The
+   SRAM's setup paths keep about 200 ps in both directions, so the lead
+   serves its 50 ps input hold. SRAM A's pin lies about 100 um from the
+   nearest tree net, and its pair takes about 140 ps, so its lead stays
+   smaller than the others'.
+
+The flow then orders each scan chain leaf by leaf, so that a hop joins two
+flops of one leaf net wherever it can, and repairs setup and hold.
+
+=====================================  ==============  ============================
+Tile target, routed, at SS             Limit           Measured by
+=====================================  ==============  ============================
+Register arrival spread on ``clk``     at most 60 ps   ``scripts/tile_clock.tcl``
+Insertion from the ``clk`` pin, mean   at most 250 ps  ``scripts/tile_clock.tcl``
+over the flops
+=====================================  ==============  ============================
+
+Both figures take each flop's arrival midway between its early and late
+arrival, as flat timing does, so that the 5% derates do not count into the
+tree. The SRAM pins' leads and the spread of ``ring_clk`` are reported but
+not judged.
 
 Power
 -----
@@ -596,3 +653,27 @@ scripts do, and their results go into the run records.
    * - Four-state reset simulation (Icarus)
      - no control output unknown after reset
      - top
+
+How skew is counted
+~~~~~~~~~~~~~~~~~~~
+
+The skew target reads the clock tree alone. Flat timing takes the rising
+``clk`` arrival at every flop of both levels, from the slice's ``clk`` pin at
+SS in ``func``, midway between the early and the late arrival, so that the
+5% derates cancel. The skew is the latest of these arrivals less the
+earliest, over every flop whether or not a path joins the two. It counts no
+CRPR and no uncertainty, and the SRAM clock pins, which are clocked early on
+purpose, count into the insertion delay but not into the skew. ``ring_clk``
+is counted in the same way over its own registers.
+
+The timer's ``report_clock_skew -setup``, which flat timing prints beside its
+own figure, counts something else. It looks only at related pairs, a launch
+register and a capture register joined by a data path, SRAMs included. For
+each pair it takes the late launch arrival, with the 1.05 derate, less the
+early capture arrival, with the 0.95 derate, gives back the CRPR of the
+clock path the two share, and adds the 27 ps setup uncertainty. It reports
+the pair with the largest result. Its figure is therefore the pair's own
+skew plus about a tenth of the two clock paths below their common point,
+plus 27 ps, and it stands well above the target's figure even for a pair
+whose own skew is small. Flat timing names the timer's pair and gives that
+pair's own skew, counted as the target counts it.

@@ -24,8 +24,9 @@ report_corner_timing "Global routing"
 step "Repair at global routing"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# The margins match the clock tree stage's.
+repair_timing -setup -skip_last_gasp -setup_margin 25
+repair_timing -hold -hold_margin 14 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
 check_placement -verbose

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Cell mix, hold buffer and flat IR drop checks
+# Cell mix, hold buffer, tile clock and flat IR drop checks
 
 # Run each check on both levels, then on its planted faults, which must fail.
 # Every result and log goes to build/targets. A missing database fails.
@@ -22,7 +22,7 @@ run() {
     echo "== $(date +%H:%M:%S) $name"
     env "$@" > "$LOGS/$name.log" 2>&1
     status=$?
-    grep -E '^(pass|FAIL|note|check_cells|flat_ir|cell_mix_fault|Tile|Top|Rail|VDD|VSS|Feed|Power|Read|Flavour|SLVT|LVT|RVT|Standard|Logic|Clocks|Parasitics)' \
+    grep -E '^(pass|FAIL|note|check_cells|tile_clock|clock_late_leaf|clk:|ring_clk:|flat_ir|cell_mix_fault|Tile|Top|Rail|VDD|VSS|Feed|Power|Read|Flavour|SLVT|LVT|RVT|Standard|Logic|Clocks|Parasitics)' \
         "$LOGS/$name.log" | sed 's/^/   /'
     seconds=$(( $(date +%s) - start ))
     if [ "$want" = pass ] && [ $status -eq 0 ]; then
@@ -49,6 +49,15 @@ for fault in slvt hold empty; do
     run cells_fault_$fault fail LEVEL=tile DATABASE=$OUT/tile_fault_$fault.odb $OPENROAD scripts/check_cells.tcl
 done
 run cells_fault_missing fail LEVEL=tile DATABASE=$OUT/no_such.odb $OPENROAD scripts/check_cells.tcl
+
+# Tile clock tree, and a planted late leaf
+TILE_SPEF=${TILE_SPEF:-build/edp_tile/6_final.spef}
+run clock_tile pass DATABASE="$TILE_DATABASE" SPEF="$TILE_SPEF" $OPENROAD scripts/tile_clock.tcl
+run fault_late_leaf_write pass DATABASE="$TILE_DATABASE" FAULTY=$OUT/tile_fault_late_leaf.odb \
+    $OPENROAD tests/faults/clock_late_leaf.tcl
+run clock_fault_missing fail DATABASE=$OUT/no_such.odb SPEF="$TILE_SPEF" $OPENROAD scripts/tile_clock.tcl
+run clock_fault_late_leaf fail DATABASE=$OUT/tile_fault_late_leaf.odb SPEF="$TILE_SPEF" \
+    $OPENROAD scripts/tile_clock.tcl
 
 # Flat IR drop, the tile first, since the top reads its record
 rm -f $OUT/flat_ir/tile.tcl

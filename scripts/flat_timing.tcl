@@ -490,6 +490,30 @@ if {$mode eq "func" && $corner eq "slow"} {
         judge skew [expr {$skew <= 100.0}] "$skew_text, report_clock_skew gives $timer_skew ps"
     }
 
+    # Break down the timer's skew into its pair's own skew and its additions
+    # report_clock_skew takes the related pair of flops whose late launch
+    # clock less early capture clock is largest, less CRPR, plus the setup
+    # uncertainty. The pair's skew as flat timing counts it is the difference
+    # of its two arrivals midway between early and late.
+    if {[regexp {Clock clk\n\s*(-?[0-9.]+) source latency (\S+) \S+\n\s*(-?[0-9.]+) target latency (\S+) \S+\n(?:\s*(-?[0-9.]+) clock uncertainty\n)?\s*(-?[0-9.]+) CRPR} \
+            $timer_clock -> source_latency source_name target_latency target_name uncertainty crpr]} {
+        if {$uncertainty eq ""} {
+            set uncertainty 0.0
+        }
+        set source_pin [get_pins $source_name]
+        set target_pin [get_pins $target_name]
+        set source_mid [expr {([rise_arrival $source_pin clk] + [rise_arrival $source_pin clk min]) / 2.0}]
+        set target_mid [expr {([rise_arrival $target_pin clk] + [rise_arrival $target_pin clk min]) / 2.0}]
+        set text [format "report_clock_skew %s ps from %s (late %.1f ps) to %s (early %.1f ps), CRPR %.1f ps,\
+            uncertainty %.1f ps; the pair's own skew midway between early and late is %.1f ps" \
+            $timer_skew $source_name $source_latency $target_name [expr {-$target_latency}] [expr {-$crpr}] \
+            $uncertainty [expr {$source_mid - $target_mid}]]
+        lappend verdicts "NOTE skew_timer $text"
+        puts "flat_timing: NOTE skew_timer $text"
+    } else {
+        judge skew_timer 0 "report_clock_skew output could not be read"
+    }
+
     # Measure ring_clk over both levels
     # Its registers are held to the same skew limit of 100 ps. Its insertion
     # from the ring_clk pin is reported only.

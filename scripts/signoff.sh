@@ -28,9 +28,12 @@ check() {
 }
 
 # Sign-off command, one level at a time
-# It records its figures in runs/signoff.csv. Its verdict is the last line.
-check edp_tile signoff run signoff/edp_tile.toml --record -j "$cores" --out "$out/edp_tile"
-check edp_slice signoff run signoff/edp_slice.toml --record -j "$cores" --out "$out/edp_slice"
+# Its record check compares the main figures with the committed
+# runs/signoff.csv, so nothing is recorded here. After a change that moves
+# the figures, run make record and commit the file. The verdict is the last
+# line.
+check edp_tile signoff run signoff/edp_tile.toml -j "$cores" --out "$out/edp_tile"
+check edp_slice signoff run signoff/edp_slice.toml -j "$cores" --out "$out/edp_slice"
 
 # Floorplan at each level
 for level in tile top; do

@@ -25,7 +25,7 @@ say.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It rests on run release-1, a whole
+Release 1.0 is commit 4d44fd5. It rests on run release-1, a whole
 `make signoff` of commit 8c678cc from a clean checkout, and on run views-1,
 `make views` of commit 7b9fb40 over the same build folder. The commits
 between them and the release change documents, run records and the view

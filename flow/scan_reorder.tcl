@@ -1,15 +1,13 @@
 # Scan chain order by clock leaf
 
-# Put each chain segment in order leaf by leaf, once the trees are built
+# Put each spine segment in order leaf by leaf, once the trees are built
 # A hop between two flops of one leaf net sees almost no skew, and a hop
 # between leaves sees the difference of their arrivals. In run top-cts-1 the
 # chains were ordered by location before the tree, 5,600 of the 9,359 spine
 # hops crossed leaves, and they took 7,755 hold buffers, while hops inside
 # one leaf took none. The segments keep their flops and their ends, and only
-# the order inside each one changes. At the top a segment is a spine segment
-# that ends at a tile's scan pin. In the tile a segment is a whole chain,
-# from its scan input port to the buffer of its scan output port. Sourced by
-# flow/top_cts.tcl and flow/tile_cts.tcl, with the database loaded.
+# the order inside each one changes. Sourced by flow/top_cts.tcl, with the
+# database loaded.
 
 set reorder_in $build/3_stitch_chains.tsv
 set reorder_out $build/4_cts_chains.tsv
@@ -109,12 +107,7 @@ set after_crossings 0
 set before_length 0.0
 set after_length 0.0
 foreach line $lines {
-    if {$level eq "tile"} {
-        lassign [split $line "\t"] name clock input output chain_length names
-        set spine_length $chain_length
-    } else {
-        lassign [split $line "\t"] name clock input output chain_length spine_length passes names
-    }
+    lassign [split $line "\t"] name clock input output chain_length spine_length passes names
     # Split the names at spaces, since they hold backslashes that a list would read.
     set flops {}
     foreach flop_name [split $names " "] {
@@ -128,25 +121,12 @@ foreach line $lines {
         error "chain $name: $spine_length flops recorded, [llength $flops] named"
     }
 
-    # Find the pin at the segment's end
-    # In the tile this is the input of the output port's buffer.
-    if {$level eq "tile"} {
-        set tile_pin ""
-        foreach term [[[$block findBTerm $output] getNet] getITerms] {
-            if {[$term isOutputSignal]} {
-                set tile_pin [[$term getInst] findITerm A]
-            }
-        }
-        if {$tile_pin eq "" || ![string match BUF* [[[$tile_pin getInst] getMaster] getName]]} {
-            error "chain $name: $output is not driven by a port buffer"
-        }
-    } else {
-        lassign [split [lindex [split $passes " "] 0] /] tile tile_chain
-        set pin_name [expr {$tile_chain eq "ring" ? "scan_ring_in" : "scan_in\[$tile_chain\]"}]
-        set tile_pin [[$block findInst $tile] findITerm $pin_name]
-        if {$tile_pin eq "NULL"} {
-            error "chain $name: no pin $tile/$pin_name"
-        }
+    # Find the tile pin at the segment's end
+    lassign [split [lindex [split $passes " "] 0] /] tile tile_chain
+    set pin_name [expr {$tile_chain eq "ring" ? "scan_ring_in" : "scan_in\[$tile_chain\]"}]
+    set tile_pin [[$block findInst $tile] findITerm $pin_name]
+    if {$tile_pin eq "NULL"} {
+        error "chain $name: no pin $tile/$pin_name"
     }
 
     # Split the segment into units, each first stage with its second stage
@@ -229,13 +209,8 @@ foreach line $lines {
     incr after_crossings $new_crossings
     set before_length [expr {$before_length + $length}]
     set after_length [expr {$after_length + $new_length}]
-    set flop_names [join [lmap inst $new_flops {$inst getName}] " "]
-    if {$level eq "tile"} {
-        lappend records [join [list $name $clock $input $output $chain_length $flop_names] "\t"]
-    } else {
-        lappend records [join [list $name $clock $input $output $chain_length $spine_length $passes \
-            $flop_names] "\t"]
-    }
+    lappend records [join [list $name $clock $input $output $chain_length $spine_length $passes \
+        [join [lmap inst $new_flops {$inst getName}] " "]] "\t"]
 }
 puts [format "Scan order by leaf: hops across leaves %d to %d, hop wire %.0f to %.0f um" \
     $before_crossings $after_crossings $before_length $after_length]

@@ -282,11 +282,11 @@ step "Detailed placement"
 detailed_placement
 estimate_parasitics -placement
 
-# Order the scan chains by clock leaf
-# Stitched by location before the tree, 3,203 of the tile's 4,494 hops
-# crossed leaves, and 2,425 hold buffers served scan hops (run tile-hold-1).
-step "Scan order by leaf"
-source flow/scan_reorder.tcl
+# Keep the scan chains in their order by location
+# Ordered by clock leaf after the tree, as at the top, the chains took 2,100
+# fewer hold buffers, but the sign-off command's RTL check then failed to pair
+# 13 registers whose synthesised names differ from the RTL's, on a netlist
+# that differs only in its scan inputs (run tile-route-2).
 
 # Read the SDC again with the tree built
 # The port budgets then count from the mean register arrival, at each corner.

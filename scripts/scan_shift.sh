@@ -33,8 +33,11 @@ top)
     ;;
 esac
 netlist=${NETLIST:-build/$design/6_final.v}
-# Both levels put their chains in order by clock leaf in the clock tree stage.
-default_chains=build/$design/4_cts_chains.tsv
+# The top's chains are put in order by clock leaf in the clock tree stage.
+default_chains=build/$design/3_stitch_chains.tsv
+if [ "$level" = top ]; then
+    default_chains=build/$design/4_cts_chains.tsv
+fi
 chains=${CHAINS:-$default_chains}
 tile_netlist=${TILE_NETLIST:-build/edp_tile/6_final.v}
 database=${DATABASE:-}

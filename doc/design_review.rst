@@ -279,12 +279,17 @@ that covers each row. The run records in ``runs/`` give the figures.
      - Integration notes, section Pins
    * - DR-27
      - moderate
-     - Supply rails, M5 straps, M3 fill and the M9 straps reach up to 23 nm
-       past the north and south edges of the outline, where they can touch a
-       neighbour's shapes.
-     - The notes ask for 0.1 um clear of the outline on every layer. The flow
-       still draws the shapes past the edge, which stays listed as a weakness.
-     - Integration notes, section Pins
+     - Supply rails and their via stacks, the ends of the M5 and M9 straps
+       and the cells of the spine's top row reach up to 23 nm past the north
+       and south edges of the outline, where they can touch a neighbour's
+       shapes.
+     - The spine's rows and the core stop one row short of the north and
+       south edges, which keeps every rail, via stack, strap end and cell
+       inside the die at the cost of one spine row. The M6 and M8 straps
+       keep their places. The notes no longer ask for clearance.
+     - The outline tests of the floorplan check on each level's final
+       database and of the GDS check on each level's GDS, in the sign-off
+       script, each seen to fail on a planted shape
    * - DR-28
      - moderate
      - The pins are on the kit's track grid only when the slice's origin is,

@@ -172,10 +172,11 @@ edges. They need no connection, since the slice is fed through its M9 pads
 Place the slice with its origin on a multiple of 1.728 um in x and 8.64 um
 in y. The M5 pins then stay on a 48 nm track grid offset 12 nm, the M7 pins
 on a 64 nm grid offset 16 nm and the west M6 pins on a 64 nm grid offset
-16 nm, as the kit's tracks require, and the rows stay aligned. Some supply
-rails, straps and fill reach up to 23 nm past the north and south edges of
-the outline, so keep your own shapes at least 0.1 um clear of the outline
-on every layer.
+16 nm, as the kit's tracks require, and the rows stay aligned. Every shape
+of the slice and of its tiles lies inside the outline on every layer, in the
+final database and in the GDS. Only the signal pins and the M6 and M8 supply
+straps at the east and west edges end on the outline, so keep your own
+shapes at the kit's spacing from them, as from any wire of your own.
 
 Clock
 -----

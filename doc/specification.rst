@@ -385,7 +385,9 @@ Top
 
 The top is about 222 x 372 um. The west tile column spans x 0 to 81, the
 spine x 81 to 141 and the east column x 141 to 222. The south tiles span
-y 0 to 182, the channel y 182 to 190 and the north tiles y 190 to 372.
+y 0 to 182, the channel y 182 to 190 and the north tiles y 190 to 372. The
+spine's rows run from y 0.27 to 372.06 um, a row short of the north and
+south edges, so that no rail, via stack or cell reaches past the die.
 
 ===========  ===========  ===========  ==========  ==================
 Instance     Position     Orientation  x (um)      y (um)
@@ -527,8 +529,11 @@ You build the tree in four steps, in the clock tree stage.
    nearest tree net, and its pair takes about 140 ps, so its lead stays
    smaller than the others'.
 
-The flow then orders each scan chain leaf by leaf, so that a hop joins two
-flops of one leaf net wherever it can, and repairs setup and hold.
+The flow then repairs setup to a margin of 25 ps and hold to 14 ps. The
+tile's scan chains keep their order by location. Ordered by clock leaf, as
+the top's are, they took about 2,100 fewer hold buffers, but the sign-off
+command's RTL check could then no longer pair 13 registers whose synthesised
+names differ from the RTL's.
 
 =====================================  ==============  ============================
 Tile target, routed, at SS             Limit           Measured by

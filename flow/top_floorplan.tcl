@@ -8,11 +8,11 @@ read_sdc flow/edp_slice.sdc
 set_wire_models
 
 # Die and core
-# Rows cover the whole die. The tiles cut them, which leaves rows in the
-# spine and in the channel between the south and north tiles. The die is
-# 222 x 372 um rounded up to whole sites and rows, and one row more, so that
-# the core is the die and the north tiles stay inside it once place_macro has
-# put their pins on the tracks.
+# Rows cover the whole die until the tiles are placed. The tiles cut them,
+# which leaves rows in the spine and in the channel between the south and
+# north tiles. The die is 222 x 372 um rounded up to whole sites and rows,
+# and one row more, so that the north tiles stay inside the core once
+# place_macro has put their pins on the tracks.
 set die_width [expr {4112 * 0.054}]
 set die_height [expr {1379 * 0.27}]
 initialize_floorplan -site asap7sc7p5t \
@@ -88,15 +88,27 @@ foreach row [[ord::get_db_block] getRows] {
         [ord::microns_to_dbu $bottom] $orient HORIZONTAL $spine_sites [$site getWidth]
 }
 
-# Drop the bottom row of the spine
-# Its VSS rail lies on the die's south edge, where pdngen removes every via
-# of the rail (PDN-0195), which leaves the row's cells without ground.
-foreach row [[ord::get_db_block] getRows] {
-    if {[[$row getBBox] yMin] == 0} {
-        puts "Dropped row [$row getName] on the south edge"
+# Drop the rows on the north and south edges and shrink the core to the rest
+# A rail on the die edge reaches half its width past the die, and its via
+# stacks and the M5 straps that end on them up to 23 nm. pdngen also runs
+# the M9 straps half a rail past the core. On the south edge pdngen removes
+# every via of the rail (PDN-0195), which left the row's cells without
+# ground. The core is shrunk only here, since place_macro keeps the tiles
+# inside it.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+        puts [format "Dropped row %s at y %.3f um on the die edge" [$row getName] [ord::dbu_to_microns [$box yMin]]]
         odb::dbRow_destroy $row
     }
 }
+set row_height [$site getHeight]
+$block setCoreArea [odb::new_Rect [$die xMin] [expr {[$die yMin] + $row_height}] \
+    [$die xMax] [expr {[$die yMax] - $row_height}]]
+set core [$block getCoreArea]
+puts [format "Core y %.3f to %.3f um" [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core yMax]]]
 
 # Insert taps and end caps
 tapcell -distance 25 \

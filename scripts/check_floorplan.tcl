@@ -1,6 +1,7 @@
-# Floorplan and scan check
+# Floorplan, outline and scan check
 
-# Read the placed database named by DATABASE for the level named by LEVEL.
+# Read the placed or final database named by DATABASE for the level named by
+# LEVEL.
 set level $::env(LEVEL)
 set database $::env(DATABASE)
 puts "check_floorplan: $level, $database"
@@ -293,6 +294,235 @@ if {$loose_gates == 0} {
     pass "$gates clock gates with SE on scan_en"
 } else {
     fail "$loose_gates of $gates clock gates without SE on scan_en"
+}
+
+# Shapes inside the die outline
+# Neighbours abut the block, so no shape on any layer may reach past its die.
+# Each shape's overreach is how far it passes the farthest die edge. The
+# counts go by layer and by owner, with the worst overreach and its shape.
+set outline_start [clock milliseconds]
+set die_left [$die xMin]
+set die_bottom [$die yMin]
+set die_right [$die xMax]
+set die_top [$die yMax]
+array set past_count {}
+array set past_worst {}
+array set past_example {}
+array set past_owners {}
+set shapes_checked 0
+
+# Record one shape, in database units, against the die
+proc check_shape {layer x1 y1 x2 y2 kind owner} {
+    global die_left die_bottom die_right die_top past_count past_worst past_example past_owners shapes_checked
+    incr shapes_checked
+    set reaches [list [expr {$die_left - $x1}] [expr {$die_bottom - $y1}] \
+        [expr {$x2 - $die_right}] [expr {$y2 - $die_top}]]
+    set reach [tcl::mathfunc::max {*}$reaches]
+    if {$reach <= 0} {
+        return
+    }
+    set edge [lindex {west south east north} [lsearch -exact $reaches $reach]]
+    if {![info exists past_count($layer)]} {
+        set past_count($layer) 0
+        set past_worst($layer) 0
+        set past_owners($layer) {}
+    }
+    incr past_count($layer)
+    dict incr past_owners($layer) $kind
+    if {$reach > $past_worst($layer)} {
+        set past_worst($layer) $reach
+        set past_example($layer) [format "%s, %s edge at (%.3f, %.3f) to (%.3f, %.3f)" $owner $edge \
+            [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+    }
+}
+
+# Record a via's shapes, each layer offset to the via's place
+proc check_via {via x y kind owner} {
+    foreach box [$via getBoxes] {
+        check_shape [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] $kind $owner
+    }
+}
+
+# Record a box, which may be a via
+# A via's box holds all its layers, so only a via that passes the die is
+# split by layer.
+proc check_box {box kind owner} {
+    global die_left die_bottom die_right die_top shapes_checked
+    if {[$box isVia]} {
+        if {[$box xMin] >= $die_left && [$box yMin] >= $die_bottom && [$box xMax] <= $die_right
+                && [$box yMax] <= $die_top} {
+            incr shapes_checked
+            return
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        check_via $via $x $y $kind $owner
+    } else {
+        check_shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind $owner
+    }
+}
+
+# Check special wires and their vias
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            check_box $box "special wires" "special wire [$net getName]"
+        }
+    }
+}
+
+# Check signal wires and their vias
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set routed_nets 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed_nets
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                if {[$shape xMin] >= $die_left && [$shape yMin] >= $die_bottom && [$shape xMax] <= $die_right
+                        && [$shape yMax] <= $die_top} {
+                    incr shapes_checked
+                    continue
+                }
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                check_via $via $x $y wires "wire [$net getName]"
+            } else {
+                check_shape [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] wires "wire [$net getName]"
+            }
+        }
+    }
+}
+
+# Check block pins
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            check_box $box pins "pin [$bterm getName]"
+        }
+    }
+}
+
+# Check fill shapes
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    check_shape [[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] fills fill
+}
+
+# Turn a master's box by an instance's orientation and move it to its origin
+proc place_box {orient origin x1 y1 x2 y2} {
+    lassign $origin x y
+    switch $orient {
+        R0    { return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+        R90   { return [list [expr {$x - $y2}] [expr {$y + $x1}] [expr {$x - $y1}] [expr {$y + $x2}]] }
+        R180  { return [list [expr {$x - $x2}] [expr {$y - $y2}] [expr {$x - $x1}] [expr {$y - $y1}]] }
+        R270  { return [list [expr {$x + $y1}] [expr {$y - $x2}] [expr {$x + $y2}] [expr {$y - $x1}]] }
+        MY    { return [list [expr {$x - $x2}] [expr {$y + $y1}] [expr {$x - $x1}] [expr {$y + $y2}]] }
+        MX    { return [list [expr {$x + $x1}] [expr {$y - $y2}] [expr {$x + $x2}] [expr {$y - $y1}]] }
+        MYR90 { return [list [expr {$x - $y2}] [expr {$y - $x2}] [expr {$x - $y1}] [expr {$y - $x1}]] }
+        MXR90 { return [list [expr {$x + $y1}] [expr {$y + $x1}] [expr {$x + $y2}] [expr {$y + $x2}]] }
+    }
+    error "unknown orientation $orient"
+}
+
+# List a master's pin and obstruction shapes, vias split by layer
+proc master_shapes {master} {
+    set shapes {}
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+    }
+    foreach box $boxes {
+        if {[$box isVia]} {
+            set via [$box getTechVia]
+            lassign [$box getViaXY] x y
+            foreach part [$via getBoxes] {
+                lappend shapes [list [[$part getTechLayer] getName] [expr {[$part xMin] + $x}] \
+                    [expr {[$part yMin] + $y}] [expr {[$part xMax] + $x}] [expr {[$part yMax] + $y}]]
+            }
+        } else {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $shapes
+}
+
+# Check the shapes of every placed instance's master
+# A master's shapes may reach past its outline, as a standard cell's rails do
+# by half their width. An instance is checked shape by shape only where its
+# outline, grown by its master's widest reach, passes the die.
+set placed_instances 0
+set edge_instances 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        continue
+    }
+    incr placed_instances
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![info exists master_reach($name)]} {
+        set master_geometry($name) [master_shapes $master]
+        set reach 0
+        foreach shape $master_geometry($name) {
+            lassign $shape layer x1 y1 x2 y2
+            set reach [expr {max($reach, -$x1, -$y1, $x2 - [$master getWidth], $y2 - [$master getHeight])}]
+        }
+        set master_reach($name) $reach
+    }
+    set box [$inst getBBox]
+    set reach $master_reach($name)
+    if {[$box xMin] - $reach >= $die_left && [$box yMin] - $reach >= $die_bottom
+            && [$box xMax] + $reach <= $die_right && [$box yMax] + $reach <= $die_top} {
+        continue
+    }
+    incr edge_instances
+    set orient [$inst getOrient]
+    set origin [$inst getOrigin]
+    foreach shape $master_geometry($name) {
+        lassign $shape layer x1 y1 x2 y2
+        check_shape $layer {*}[place_box $orient $origin $x1 $y1 $x2 $y2] instances \
+            "instance [$inst getName] of $name"
+    }
+}
+puts [format "note outline: %d shapes checked one by one, with %d routed nets and %d of %d placed instances %s" \
+    $shapes_checked $routed_nets $edge_instances $placed_instances \
+    [format "near the edge, in %.0f s" [expr {([clock milliseconds] - $outline_start) / 1000.0}]]]
+
+# Report each layer with shapes past the die
+set past_total 0
+foreach layer [lsort [array names past_count]] {
+    set past_total [expr {$past_total + $past_count($layer)}]
+    set owners {}
+    dict for {kind count} $past_owners($layer) {
+        lappend owners "$count $kind"
+    }
+    puts [format "  %s: %d shapes past the die (%s), worst %.3f um, %s" $layer $past_count($layer) \
+        [join $owners ", "] [microns $past_worst($layer)] $past_example($layer)]
+}
+if {$shapes_checked == 0 || $placed_instances == 0} {
+    fail "outline check found no shapes to check"
+} elseif {$past_total == 0} {
+    pass "no shape past the die outline"
+} else {
+    fail "$past_total shapes past the die outline on [array size past_count] layers"
 }
 
 # Report the verdict

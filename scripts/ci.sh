@@ -40,14 +40,21 @@ start model "$python" model/edp_model.py --self-test
 start reset_xcheck env OUT="$log/reset_xcheck" scripts/reset_xcheck.sh
 
 # Tile flow through placement, its early sign-off and the floorplan check,
-# which must also fail on a tile whose SRAM C is turned round
+# which must also fail on a tile whose SRAM C is turned round and on each
+# kind of shape planted past the die's edge
 tile_flow() {
     make --no-print-directory tile-place || return 1
     signoff run signoff/edp_tile.toml --early build/edp_tile/3_place.odb --out "$log/early_tile" || return 1
     LEVEL=tile DATABASE=build/edp_tile/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl || return 1
     DATABASE=build/edp_tile/3_place.odb FAULTY="$log/tile_fault.odb" openroad -exit -no_init scripts/floorplan_fault.tcl || return 1
     LEVEL=tile DATABASE="$log/tile_fault.odb" expect_failure "check_floorplan: tile FAILED" \
-        openroad -exit -no_init scripts/check_floorplan.tcl
+        openroad -exit -no_init scripts/check_floorplan.tcl || return 1
+    for fault in rail wire pin fill cell; do
+        DATABASE=build/edp_tile/3_place.odb FAULT=$fault FAULTY="$log/tile_outline_$fault.odb" \
+            openroad -exit -no_init tests/faults/outline_fault.tcl || return 1
+        LEVEL=tile DATABASE="$log/tile_outline_$fault.odb" expect_failure "shapes past the die outline" \
+            openroad -exit -no_init scripts/check_floorplan.tcl || return 1
+    done
 }
 start tile_flow tile_flow
 

@@ -35,12 +35,26 @@ check() {
 check edp_tile signoff run signoff/edp_tile.toml -j "$cores" --out "$out/edp_tile"
 check edp_slice signoff run signoff/edp_slice.toml -j "$cores" --out "$out/edp_slice"
 
-# Floorplan at each level
+# Floorplan at each level, and every shape of its final database and its GDS
+# inside the die, the top's GDS with the tiles' layouts merged
+python=${PYTHON_EXE:-python3}
 for level in tile top; do
     design=$([ $level = tile ] && echo edp_tile || echo edp_slice)
     check floorplan_$level env LEVEL=$level DATABASE=build/$design/6_final.odb \
         openroad -exit -no_init scripts/check_floorplan.tcl
+    check outline_$level "$python" scripts/check_outline.py build/$design/6_final.gds
 done
+
+# Plant a shape past the tile's edge, which the GDS outline check must fail
+outline_fault() {
+    "$python" tests/faults/outline_fault.py build/edp_tile/6_final.gds "$out/project/tile_outline_fault.gds" || return 1
+    if "$python" scripts/check_outline.py "$out/project/tile_outline_fault.gds"; then
+        echo "outline_fault: the planted shape passed"
+        return 1
+    fi
+    echo "outline_fault: the planted shape failed as it must"
+}
+check outline_fault outline_fault
 
 # Cell mix, hold buffers and flat static IR drop, with their planted faults
 check targets scripts/check_targets.sh

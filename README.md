@@ -148,9 +148,12 @@ runs are in `runs/`.
   them on the north edge, so the neighbours must bring those buses in from
   directly north and south through a channel (design review DR-24 to
   DR-28).
-- Supply rails, M5 straps, M3 fill and the M9 straps reach up to 23 nm past
-  the north and south edges of the outline. The integration notes ask for
-  0.1 um of clearance. The flow still draws them there.
+- The spine's rows and the core stop a row short of the north and south
+  edges, which keeps every shape inside the outline at the cost of one spine
+  row (design review DR-27). The outline checks compare each shape with the
+  die's rectangle only and apply no spacing rule across the edge, so a
+  neighbour must still keep the kit's spacing from the pins and from the M6
+  and M8 straps that end on the east and west edges.
 - The handshake outputs fall through gating logic as soon as `rst_n` falls,
   not on a clock edge (DR-31).
 - The top's scan flush runs two-state, in Verilator. Icarus gave no verdict
@@ -166,8 +169,9 @@ runs are in `runs/`.
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
-the floorplan check (which must also fail on a planted fault), and the top's
-synthesis with its early sign-off. On commit 31a1428 it passed in 10
+the floorplan check (which must also fail on a turned SRAM and on each kind
+of shape planted past the die's edge), and the top's synthesis with its
+early sign-off. On commit 31a1428 it passed in 10
 minutes in a fresh clone on this machine's 15 cores, with an empty home
 folder, while other runs shared the machine.
 
@@ -192,7 +196,8 @@ The project's own checks cover what the sign-off command does not measure.
 
 | Script | Checks |
 |---|---|
-| `scripts/check_floorplan.tcl` | Die, utilization, channel, macro places, keep-outs, pin sides, scan flops and gates |
+| `scripts/check_floorplan.tcl` | Die, utilization, channel, macro places, keep-outs, pin sides, scan flops and gates, and every shape of the database inside the die |
+| `scripts/check_outline.py` | Every shape of a level's GDS inside the die, the tiles' layouts included, with a planted shape that must fail |
 | `scripts/check_targets.sh` | SLVT share, hold-buffer area and flat static IR drop, each with its planted faults |
 | `scripts/flat_timing.sh` | Flat timing of both levels by path class in func and shift at SS and FF, with insertion, skew of both clocks and tap spread |
 | `scripts/scan_shift.sh` | A flush through every scan chain of a routed netlist |

@@ -19,16 +19,16 @@ edp_slice,wire_length_um,479488
 edp_tile,bench_merge_width,4
 edp_tile,bench_row_beats_per_kcycle,1000
 edp_tile,bench_sort_cycles,2194
-edp_tile,cell_area_um2,3776.73
+edp_tile,cell_area_um2,3778.12
 edp_tile,core_area_um2,14177
 edp_tile,die_area_um2,14742
 edp_tile,excepted_endpoints,68
 edp_tile,exceptions,4
-edp_tile,hold_slack_ns,0.002261
+edp_tile,hold_slack_ns,0.009785
 edp_tile,max_delays_ns,10.8889
 edp_tile,period_ns,0.8889
-edp_tile,power_mw,21.8568
-edp_tile,setup_slack_ns,0.001478
+edp_tile,power_mw,22.1851
+edp_tile,setup_slack_ns,0.02857
 edp_tile,synth_cells,21883
-edp_tile,timed_endpoints,19006
-edp_tile,wire_length_um,150619
+edp_tile,timed_endpoints,19180
+edp_tile,wire_length_um,151530

@@ -36,8 +36,9 @@ Fix
   across the longer side of their box, and each copy placed at its part's
   centre. The 28 gates become 115.
 * The chains are put in order leaf by leaf after the tree
-  (``flow/scan_reorder.tcl``, now for the tile too). Hops across leaves fell
-  from 3,203 to 615.
+  (``flow/scan_reorder.tcl``, for the tile too). Hops across leaves fell
+  from 3,203 to 615. This step was taken out again after sign-off, as the
+  section on sign-off below explains.
 * Setup is repaired to a margin of 25 ps and hold to 14 ps, at the clock
   tree stage and at global routing.
 
@@ -153,9 +154,49 @@ Run tile-route-1 took its spread on the late arrival and its insertion as
 the mean at the port registers, so those two figures compare only roughly.
 The new ones are midway between early and late, over every flop.
 
+Sign-off, and why the leaf order went
+--------------------------------------
+
+The sign-off command's whole run on this tile (``signoff run
+signoff/edp_tile.toml --record``, 6 jobs) passed 27 checks, with +37.9 ps
+setup and +9.9 ps hold, and failed one, the RTL check::
+
+    FAIL  rtl          5 of 6 items passed, 682 s
+            fail registers: 13 of 4496 registers' next states differ from the RTL: u_sequencer.pass_total[1], ...
+            note: 1 registers of the RTL have no partner: u_sequencer.pass_total[0]
+            note: 14 registers of the final netlist have no partner: u_select.u_jobs.base[2], ...
+    SIGNOFF FAIL edp_tile (not signed off): 27 passed; failed: rtl
+
+The equivalence check, final netlist against synthesis, passed. The 13
+registers are the ones whose names in the synthesised netlist differ from
+the RTL's (the sequencer's ``pass_total`` has bits 1 to 7 in the netlist and
+0 to 2 in the RTL), so the check has to pair them by their logic. The RTL
+check alone was then run on copies of the tile, each with ``--only rtl``:
+
+===========================================================  ===========
+Copy                                                         RTL check
+===========================================================  ===========
+Stitched placement, chains by location                       pass
+Same, two neighbouring flops of one chain swapped            pass
+Same, chains ordered by clock leaf, nothing else changed     fail
+Same, leaf order for gated flops only, free flops in order   fail
+Trial a and trial b (leaf order, tree built)                 fail
+Trial i (as trial h, chains by location)                     pass
+===========================================================  ===========
+
+The leaf order alone makes the check fail, on netlists that differ from a
+passing one only in their scan inputs, which the check holds out of use
+with ``scan_en`` at 0. Two other draws (``--seed 2`` and ``--seed 3``) gave
+the same failure. The flow therefore keeps the tile's chains in their order
+by location and orders them by leaf at the top only, where the check
+passes. Trial i, the flow without the leaf order, gave 3,470 hold buffers
+(about 6.9% of the cell area) at the end of the clock tree stage, against
+1,274 with it. Run tile-route-3 builds that tile.
+
 What was not checked
 --------------------
 
-The figures above use the flow's extraction. The sign-off command's run on
-this tile is recorded separately. The trials ran at 4 threads, and only
-trial h was repeated at the flow's 8 threads.
+The figures above use the flow's extraction. The trials ran at 4 threads,
+and only trial h was repeated at the flow's 8 threads. The top of this
+session was built on this tile before the RTL check's failure was read, so
+its figures come from a tile whose chains are in leaf order.

@@ -76,6 +76,18 @@ release-1        top       ECO route     +71.4      0          +5.8      0      
 release-1        top       sign-off      +65.4      0          +5.8      none         0      37,280  release-1
 release-1        both      flat timing   +5.5       0          +2.3      none         none   none    release-1
 views-1          both      views         +65.4      0          +5.8      none         none   none    views-1
+tile-route-2     tile      clock tree    +32.5      0          +10.0     not routed   none   none    tile-route-2
+tile-route-2     tile      global route  +23.9      0          +10.3     0            none   none    tile-route-2
+tile-route-2     tile      route         +37.9      0          +9.9      0            0      23,513  tile-route-2
+tile-route-2     tile      sign-off      +37.9      0          +9.9      none         0      23,513  tile-route-2
+tile-route-3     tile      clock tree    +39.3      0          +9.0      not routed   none   none    tile-route-3
+tile-route-3     tile      global route  +25.4      0          +9.4      0            none   none    tile-route-3
+tile-route-3     tile      route         +28.6      0          +9.8      0            0      25,743  tile-route-3
+tile-signoff-6   tile      sign-off      +28.6      0          +9.8      none         0      25,743  tile-signoff-6
+top-route-17     top       ECO route     +74.4      0          +12.0     0            0      36,614  top-route-17
+top-route-17     top       route         +58.1      0          +6.5      0            0      36,614  top-route-17
+top-signoff-9    top       sign-off      +58.1      0          +6.5      none         0      36,614  top-signoff-9
+flat-timing-7    both      flat timing   +37.9      0          +4.9      none         none   none    flat-timing-7
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -187,3 +199,9 @@ route of run top-route-11, with the clock leaf split and the wider slew
 margin. Their ECO rows are timed with the final stage's extraction. Run
 top-signoff-7, on run top-route-14, is the first sign-off of the top with
 no failing check.
+
+Runs tile-route-2 and tile-route-3 start from the placement of run place-1
+with the planned tile clock tree, the first with its scan chains ordered by
+clock leaf and the second with them by location. Their clock tree rows come
+after the stage's repair. Run top-route-17 is built on the tile of run
+tile-route-2, and its ECO row is the repair's estimate before routing.

@@ -61,6 +61,33 @@ The integration notes (`doc/integration.rst`) give the clock phase at each
 port group per corner, the pins, the power pads, the H-tree, the scan chains,
 the ring, the resets and what is not signed off.
 
+## Toward release 1.1
+
+Release 1.1 is not built yet. It takes the tile's planned clock tree, every
+shape inside the outline at both levels, and a record check that make
+signoff judges. The tile of that release is run tile-route-3, signed off
+in run tile-signoff-6. The slice has been built and timed flat on the tile
+of run tile-route-2, which differs from it in its scan order and hold
+buffers only (runs top-route-17, top-signoff-9 and flat-timing-7). The
+whole `make signoff` of the release commit from a clean checkout, the other
+DRC draws and the views are still to run.
+
+| Figure | Release 1.0 (release-1) | Now | Run |
+|---|---|---|---|
+| Tile sign-off command | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 27 checks, lock not applicable outside the project folder | tile-signoff-6 |
+| Tile register arrival spread at SS | 143.5 ps, late arrival (tile-route-1) | 23.5 ps, midway | tile-route-3 |
+| Tile insertion, mean over the flops | 194.6 ps at the port registers | 205.6 ps | tile-route-3 |
+| Tile setup at SS, sign-off extraction | +1.5 ps | +28.6 ps | tile-signoff-6 |
+| Tile hold at FF, sign-off extraction | +2.3 ps | +9.8 ps | tile-signoff-6 |
+| Tile hold buffers | 7.90%, 4,091 | 6.94%, 3,597 | tile-route-3 |
+| Tile utilization, routed | 56.7% | 56.8% | tile-route-3 |
+| Shapes past the outline | up to 23 nm, both levels' north and south edges | none, final databases and GDS | top-route-17, tile-route-3 |
+| Top hold buffers | 6.43%, 5,302 | 5.80%, 4,731 | top-route-17 |
+| Flat setup at SS, func | +5.5 ps | +37.9 ps | flat-timing-7 |
+| Flat hold at FF, func | +2.3 ps | +4.9 ps | flat-timing-7 |
+| Skew over every flop, clk | 79.8 ps | 50.6 ps | flat-timing-7 |
+| Timer's report_clock_skew | 198.5 ps, pair not named | 191.1 ps, a flop to a clock gate's pin, whose own skew is 132.0 ps | flat-timing-7 |
+
 ## RTL freeze
 
 The RTL is frozen at commit 36b586c, the last commit that changed `rtl/`.
@@ -131,13 +158,19 @@ runs are in `runs/`.
   queue held at most five rows, but no proof covers all inputs. The second
   adds idle SRAM reads whose data no unit takes. No test from the ports can
   catch either, and the specification's tile section gives the argument.
-- Flat hold at FF keeps 2.3 ps inside a tile and 4.3 ps at the input ports,
-  and the tile's setup at SS 1.5 ps. Flat timing uses the flow's extraction,
-  which leaves out via resistance.
-- The tile's hold buffers take 7.90% of its cell area against 8%, 4.68% of
-  it on scan hops (run tile-hold-1). The tile's clock tree stage prints 3,215
-  of its 3,930 hold buffers, since its name match misses those inside the
-  hierarchy. The project's cell check counts them all.
+- In release 1.0, flat hold at FF keeps 2.3 ps inside a tile and 4.3 ps at
+  the input ports, and the tile's setup at SS 1.5 ps. The planned tile tree
+  gives +28.6 ps setup and +9.8 ps hold at sign-off (run tile-signoff-6),
+  and flat hold on the slice built on it keeps +4.9 ps on a tile-to-spine
+  path (run flat-timing-7). Flat timing uses the flow's extraction, which
+  leaves out via resistance.
+- The tile's hold buffers take 6.94% of its cell area (run tile-route-3),
+  against the requirement's 8% and the 6% aimed at, 5.39% of it on scan
+  hops that cross clock leaves. Ordered by leaf after the tree, the chains
+  took 2.75% (run tile-route-2), but the sign-off command's RTL check then
+  failed to pair 13 registers whose synthesised names differ from the RTL's,
+  on a netlist that differs from a passing one only in its scan inputs, so
+  the tile keeps its chains in their order by location.
 - The ECO stage routes the whole die again after any repair, which costs
   about 40 minutes at the top. It times the nets that its hold repair
   changes with no wire, which costs about 250 more hold buffers than a
@@ -181,7 +214,8 @@ folder, while other runs shared the machine.
 |---|---|
 | `make tile` | Tile synthesis to GDS, its netlist, and its LEF and per-corner Liberty views |
 | `make top` | Top synthesis, floorplan, scan, H-tree and clock trees, routing, timing ECO and GDS |
-| `make signoff` | Both levels to GDS, then `scripts/signoff.sh`: the sign-off command at each level and the project's own checks, then the hand-off views |
+| `make signoff` | Both levels to GDS, then `scripts/signoff.sh`: the sign-off command at each level, whose record check compares the main figures with `runs/signoff.csv`, and the project's own checks, then the hand-off views |
+| `make record` | Both levels to GDS, then the sign-off command at each level with `--record`, which rewrites `runs/signoff.csv`. Run it only after a change that moves the figures, and commit the file |
 | `make views` | The hand-off views in `build/views`, after `make signoff` |
 | `make images` | Layout pictures of both levels, and the top's clock trunk and H-tree |
 | `make early` | Early sign-off of both levels |
@@ -198,7 +232,7 @@ The project's own checks cover what the sign-off command does not measure.
 |---|---|
 | `scripts/check_floorplan.tcl` | Die, utilization, channel, macro places, keep-outs, pin sides, scan flops and gates, and every shape of the database inside the die |
 | `scripts/check_outline.py` | Every shape of a level's GDS inside the die, the tiles' layouts included, with a planted shape that must fail |
-| `scripts/check_targets.sh` | SLVT share, hold-buffer area and flat static IR drop, each with its planted faults |
+| `scripts/check_targets.sh` | SLVT share, hold-buffer area, the tile's clock spread and insertion (`scripts/tile_clock.tcl`) and flat static IR drop, each with its planted faults |
 | `scripts/flat_timing.sh` | Flat timing of both levels by path class in func and shift at SS and FF, with insertion, skew of both clocks and tap spread |
 | `scripts/scan_shift.sh` | A flush through every scan chain of a routed netlist |
 | `scripts/reset_xcheck.sh` | The four-state reset simulation |

@@ -88,6 +88,8 @@ top-route-17     top       ECO route     +74.4      0          +12.0     0      
 top-route-17     top       route         +58.1      0          +6.5      0            0      36,614  top-route-17
 top-signoff-9    top       sign-off      +58.1      0          +6.5      none         0      36,614  top-signoff-9
 flat-timing-7    both      flat timing   +37.9      0          +4.9      none         none   none    flat-timing-7
+top-route-18     top       ECO route     +8.6       0          +12.0     0            0      36,749  top-route-18
+top-route-18     top       route         -40.4      -403.0     +3.4      0            0      36,749  top-route-18
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and

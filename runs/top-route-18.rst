@@ -40,7 +40,7 @@ Cause
 -----
 
 The read pointer's low bit selects among the queue's entries. Its net fans
-out through a tree of buffers to several hundred mux inputs, and its last
+out through a tree of buffers to more than a hundred mux inputs, and its last
 BUFx5 drives 60 of them and 46 fF with a 104 ps slew, which costs 144 ps in
 the buffer and 130 ps in the mux behind it. The capture register also sits
 57 ps earlier on the tree than the read pointer. The ECO's repair judged the

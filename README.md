@@ -68,9 +68,13 @@ shape inside the outline at both levels, and a record check that make
 signoff judges. The tile of that release is run tile-route-3, signed off
 in run tile-signoff-6. The slice has been built and timed flat on the tile
 of run tile-route-2, which differs from it in its scan order and hold
-buffers only (runs top-route-17, top-signoff-9 and flat-timing-7). The
-whole `make signoff` of the release commit from a clean checkout, the other
-DRC draws and the views are still to run.
+buffers only (runs top-route-17, top-signoff-9 and flat-timing-7). Built on
+the release tile itself (run top-route-18), the slice misses setup at SS by
+40.4 ps on the flow's extraction, in the select tree of the spine's kept
+queue, after an ECO whose estimate read +8.6 ps. That fix, the whole `make
+signoff` of the release commit from a clean checkout, the slice's other DRC
+draws and the views are still to run. The tile's four other DRC draws pass
+(run drc-seeds-1).
 
 | Figure | Release 1.0 (release-1) | Now | Run |
 |---|---|---|---|
@@ -171,6 +175,10 @@ runs are in `runs/`.
   failed to pair 13 registers whose synthesised names differ from the RTL's,
   on a netlist that differs from a passing one only in its scan inputs, so
   the tile keeps its chains in their order by location.
+- The slice on the release tile misses setup at SS by 40.4 ps in the kept
+  queue's read select tree (run top-route-18). The same paths passed by
+  58 ps on the slice of run top-route-17, so they depend on the placement
+  of the select tree, and the ECO's estimate read them 49 ps too well.
 - The ECO stage routes the whole die again after any repair, which costs
   about 40 minutes at the top. It times the nets that its hold repair
   changes with no wire, which costs about 250 more hold buffers than a

@@ -87,9 +87,14 @@ step "Repair at global routing"
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-# Repair setup with 5 ps to spare for the change from global to detailed routes.
-repair_timing -setup -skip_last_gasp -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+# Repair setup with 60 ps to spare, and keep the hold repair from spending it.
+# The kept queue's read select tree lost 20.6 ps from global to detailed
+# routes and 20.7 ps more in the ECO's slew repair, so with 5 ps to spare here
+# the slice missed setup by 40.4 ps (run top-route-18). With 30 ps to spare
+# the repair stopped after one threshold swap at +34.1 ps, and rerouting the
+# repaired nets took that to +17.9 ps (run top-route-19).
+repair_timing -setup -skip_last_gasp -setup_margin 60
+repair_timing -hold -hold_margin 5 -setup_margin 60 -max_buffer_percent 20
 # Pad the port and hold buffers, as in the clock tree stage.
 set padded 0
 foreach inst [$block getInsts] {

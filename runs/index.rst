@@ -90,6 +90,11 @@ top-signoff-9    top       sign-off      +58.1      0          +6.5      none   
 flat-timing-7    both      flat timing   +37.9      0          +4.9      none         none   none    flat-timing-7
 top-route-18     top       ECO route     +8.6       0          +12.0     0            0      36,749  top-route-18
 top-route-18     top       route         -40.4      -403.0     +3.4      0            0      36,749  top-route-18
+top-route-19     top       global route  +17.9      0          not kept  0            none   none    top-route-19
+top-route-20     top       global route  +50.5      0          +3.0      0            none   none    top-route-20
+top-route-20     top       route         +35.7      0          -5.5      0            0      none    top-route-20
+top-route-20     top       ECO route     +57.1      0          +12.0     0            0      36,771  top-route-20
+top-route-20     top       final         +42.4      0          +3.5      0            0      36,771  top-route-20
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -207,3 +212,10 @@ with the planned tile clock tree, the first with its scan chains ordered by
 clock leaf and the second with them by location. Their clock tree rows come
 after the stage's repair. Run top-route-17 is built on the tile of run
 tile-route-2, and its ECO row is the repair's estimate before routing.
+
+Run top-route-18 is the slice on the tile of run tile-route-3. Run
+top-route-19 started again from its clock tree with 30 ps of setup margin
+at global route and was stopped in detailed routing, so its hold at FF was
+not kept. Run top-route-20 did the same with 60 ps and ran to GDS. Its
+final row is timed with the final stage's extraction, and its cells leave
+out fill and taps.

@@ -95,6 +95,10 @@ top-route-20     top       global route  +50.5      0          +3.0      0      
 top-route-20     top       route         +35.7      0          -5.5      0            0      none    top-route-20
 top-route-20     top       ECO route     +57.1      0          +12.0     0            0      36,771  top-route-20
 top-route-20     top       final         +42.4      0          +3.5      0            0      36,771  top-route-20
+candidate-1      tile      sign-off      +28.6      0          +9.8      none         0      25,743  candidate-1
+top-signoff-10   top       sign-off      +42.4      0          +5.1      none         0      36,771  top-signoff-10
+flat-timing-8    both      flat timing   +28.6      0          -2.0      none         none   none    flat-timing-8
+drc-seeds-2      tile      DRC draws     not timed  not timed  not timed none         0      none    drc-seeds-2
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -219,3 +223,8 @@ at global route and was stopped in detailed routing, so its hold at FF was
 not kept. Run top-route-20 did the same with 60 ps and ran to GDS. Its
 final row is timed with the final stage's extraction, and its cells leave
 out fill and taps.
+
+Run candidate-1 is ``make -j2 tile top`` of commit b44dc17 from a clean
+checkout on a newly installed machine. Its tile and slice repeat runs
+tile-route-3 and top-route-20, and its rows are the sign-off command's own.
+Run flat-timing-8 times it flat, and fails hold at FF by 2.0 ps.

@@ -8,7 +8,7 @@ token's 2,048-bit activation shard into the expert buffer at one 512-bit beat
 per cycle. Four hardened sorting tiles (`edp_tile`, three SRAMs each) sit in
 mirrored pairs around a flat spine in the top `edp_slice`.
 
-![The slice as built in run release-1: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
+![The slice as built in run candidate-1: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
 
 The design is built and signed off as far as the sign-off command can
 serve it. Release 1.0 rests on run release-1, a whole `make signoff` of
@@ -63,34 +63,38 @@ the ring, the resets and what is not signed off.
 
 ## Toward release 1.1
 
-Release 1.1 is not built yet. It takes the tile's planned clock tree, every
-shape inside the outline at both levels, and a record check that make
-signoff judges. The tile of that release is run tile-route-3, signed off
-in run tile-signoff-6. The slice has been built and timed flat on the tile
-of run tile-route-2, which differs from it in its scan order and hold
-buffers only (runs top-route-17, top-signoff-9 and flat-timing-7). Built on
-the release tile itself (run top-route-18), the slice misses setup at SS by
-40.4 ps on the flow's extraction, in the select tree of the spine's kept
-queue, after an ECO whose estimate read +8.6 ps. That fix, the whole `make
-signoff` of the release commit from a clean checkout, the slice's other DRC
-draws and the views are still to run. The tile's four other DRC draws pass
-(run drc-seeds-1).
+Release 1.1 is not released yet. It takes the tile's planned clock tree,
+every shape inside the outline at both levels, and a record check that make
+signoff judges. Its candidate, run candidate-1, built commit b44dc17 whole
+from a clean checkout and an empty build folder, and repeated the tile of
+run tile-route-3 and the slice of run top-route-20 exactly. The tile gives
+SIGNOFF PASS with 29 checks, the lock and record checks included, and with
+`--release` too. The slice now meets setup at SS by 42.4 ps on the flow's
+extraction, where run top-route-18 missed by 40.4 ps, since global route
+repairs setup with 60 ps to spare. The slice's sign-off gives SIGNOFF OPEN with only its `tool:` IR row open (run top-signoff-10). Flat hold at FF misses by
+2.0 ps on four tile-to-spine paths (run flat-timing-8), which release 1.0
+met, so the candidate is not released. The top alone reads those paths
+14 ps better through the tile's abstract, and the cause of that gap is open.
+The tile's four other DRC draws on this build pass (run drc-seeds-2).
 
-| Figure | Release 1.0 (release-1) | Now | Run |
+| Figure | Release 1.0 (release-1) | Candidate of 1.1 | Run |
 |---|---|---|---|
-| Tile sign-off command | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 27 checks, lock not applicable outside the project folder | tile-signoff-6 |
+| Tile sign-off command | SIGNOFF PASS, 28 checks, lock not applicable | SIGNOFF PASS, 29 checks, lock and record included, and with `--release` | candidate-1 |
 | Tile register arrival spread at SS | 143.5 ps, late arrival (tile-route-1) | 23.5 ps, midway | tile-route-3 |
 | Tile insertion, mean over the flops | 194.6 ps at the port registers | 205.6 ps | tile-route-3 |
-| Tile setup at SS, sign-off extraction | +1.5 ps | +28.6 ps | tile-signoff-6 |
-| Tile hold at FF, sign-off extraction | +2.3 ps | +9.8 ps | tile-signoff-6 |
-| Tile hold buffers | 7.90%, 4,091 | 6.94%, 3,597 | tile-route-3 |
+| Tile setup at SS, sign-off extraction | +1.5 ps | +28.6 ps | candidate-1 |
+| Tile hold at FF, sign-off extraction | +2.3 ps | +9.8 ps | candidate-1 |
+| Tile hold buffers | 7.90%, 4,091 | 6.94%, 3,597 (6% aimed at, missed) | tile-route-3 |
 | Tile utilization, routed | 56.7% | 56.8% | tile-route-3 |
-| Shapes past the outline | up to 23 nm, both levels' north and south edges | none, final databases and GDS | top-route-17, tile-route-3 |
-| Top hold buffers | 6.43%, 5,302 | 5.80%, 4,731 | top-route-17 |
-| Flat setup at SS, func | +5.5 ps | +37.9 ps | flat-timing-7 |
-| Flat hold at FF, func | +2.3 ps | +4.9 ps | flat-timing-7 |
-| Skew over every flop, clk | 79.8 ps | 50.6 ps | flat-timing-7 |
-| Timer's report_clock_skew | 198.5 ps, pair not named | 191.1 ps, a flop to a clock gate's pin, whose own skew is 132.0 ps | flat-timing-7 |
+| Shapes past the outline | up to 23 nm, both levels' north and south edges | none, final databases and GDS | candidate-1 |
+| Top sign-off command | SIGNOFF OPEN, open `ir` (`tool:`) | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`) | top-signoff-10 |
+| Top setup at SS, sign-off extraction | +65.4 ps | +42.4 ps | top-signoff-10 |
+| Top hold at FF, sign-off extraction | +5.8 ps | +5.1 ps | top-signoff-10 |
+| Top hold buffers | 6.43%, 5,302 | 5.93%, 4,851 | top-route-20 |
+| Flat setup at SS, func | +5.5 ps | +28.6 ps | flat-timing-8 |
+| Flat hold at FF, func and shift | +2.3 ps | -2.0 ps, four tile-to-spine paths (missed) | flat-timing-8 |
+| Skew over every flop, clk | 79.8 ps | 58.6 ps | flat-timing-8 |
+| Timer's report_clock_skew | 198.5 ps, pair not named | 201.8 ps, a flop to a clock gate's pin, whose own skew is 144.5 ps | flat-timing-8 |
 
 ## RTL freeze
 
@@ -164,10 +168,8 @@ runs are in `runs/`.
   catch either, and the specification's tile section gives the argument.
 - In release 1.0, flat hold at FF keeps 2.3 ps inside a tile and 4.3 ps at
   the input ports, and the tile's setup at SS 1.5 ps. The planned tile tree
-  gives +28.6 ps setup and +9.8 ps hold at sign-off (run tile-signoff-6),
-  and flat hold on the slice built on it keeps +4.9 ps on a tile-to-spine
-  path (run flat-timing-7). Flat timing uses the flow's extraction, which
-  leaves out via resistance.
+  gives +28.6 ps setup and +9.8 ps hold at sign-off (run candidate-1).
+  Flat timing uses the flow's extraction, which leaves out via resistance.
 - The tile's hold buffers take 6.94% of its cell area (run tile-route-3),
   against the requirement's 8% and the 6% aimed at, 5.39% of it on scan
   hops that cross clock leaves. Ordered by leaf after the tree, the chains
@@ -175,10 +177,12 @@ runs are in `runs/`.
   failed to pair 13 registers whose synthesised names differ from the RTL's,
   on a netlist that differs from a passing one only in its scan inputs, so
   the tile keeps its chains in their order by location.
-- The slice on the release tile misses setup at SS by 40.4 ps in the kept
-  queue's read select tree (run top-route-18). The same paths passed by
-  58 ps on the slice of run top-route-17, so they depend on the placement
-  of the select tree, and the ECO's estimate read them 49 ps too well.
+- On the candidate of release 1.1, flat hold at FF misses by 2.0 ps on
+  four paths from a tile's drain register to the spine's merge input
+  registers (run flat-timing-8). The top alone, through the tile's fast
+  Liberty view, reads the worst of them at +12.1 ps, so its hold repair
+  leaves them alone. Why the abstract reads these paths 14 ps better than
+  the flat netlist is not known yet.
 - The ECO stage routes the whole die again after any repair, which costs
   about 40 minutes at the top. It times the nets that its hold repair
   changes with no wire, which costs about 250 more hold buffers than a
@@ -212,9 +216,9 @@ checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a turned SRAM and on each kind
 of shape planted past the die's edge), and the top's synthesis with its
-early sign-off. On commit 31a1428 it passed in 10
-minutes in a fresh clone on this machine's 15 cores, with an empty home
-folder, while other runs shared the machine.
+early sign-off. On commit b44dc17 it passed in 12 minutes in a fresh clone
+on a newly installed machine with 15 cores and an empty home folder, while
+the top's ECO route shared the machine.
 
 ## Building
 

@@ -46,14 +46,23 @@ buffer. The worst path::
        3.7  300.8   library hold time
       -2.0   slack (VIOLATED)
 
-The top alone, timed with the tile's fast Liberty view and the sign-off
-extraction, gives the same endpoint +12.1 ps (the sign-off command's
-``timing/func/FF/sta.tsv``), so the tile's abstract reads this path about
-14 ps better than the flat netlist does. The top's hold repair sees only
-the abstract and left the path alone. The cause of the gap is not found
-yet. The candidates are the early derate on the tile's own clock tree,
-which the flat run applies to the launch and the view may not, and the
-difference between the flow's and the sign-off command's extraction.
+The top alone, timed with the tile's fast Liberty view, gives the same
+endpoint +12.1 ps, with the flow's extraction and with the sign-off
+command's (its ``timing/func/FF/sta.tsv``). The top's hold repair sees only
+the abstract and left the path alone. The two runs agree up to the tile's
+``clk`` pin, at 139.4 ps, and part behind it::
+
+    Flat, inside u_tile_1       tree 98.5 ps + register and buffers 56.4 ps = 154.9 ps
+    Abstract, arc to sort_key   169.5 ps, after the top's 0.95 early derate
+
+The view holds one clock-to-output arc for each output pin, 174.4 to
+180 ps at FF over its loads, with no separate early arc. Without derates
+the flat launch is about 163 ps, so the arc is about 17 ps longer than the
+shortest path behind the pin, and the top reads hold at every tile output
+that much too well. The likely cause is that the view's arc follows the
+latest path to the pin, not the earliest. It was read from the view and
+the two reports only, and was not yet checked against the tile's own
+report of its early and late output paths.
 
 In run flat-timing-7, on the slice of run top-route-17, the same class held
 +4.9 ps, and in release 1.0 it held +3.8 ps.

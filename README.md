@@ -74,7 +74,8 @@ extraction, where run top-route-18 missed by 40.4 ps, since global route
 repairs setup with 60 ps to spare. The slice's sign-off gives SIGNOFF OPEN with only its `tool:` IR row open (run top-signoff-10). Flat hold at FF misses by
 2.0 ps on four tile-to-spine paths (run flat-timing-8), which release 1.0
 met, so the candidate is not released. The top alone reads those paths
-14 ps better through the tile's abstract, and the cause of that gap is open.
+14 ps better through the tile's abstract, whose single arc per output
+follows a longer path than the shortest one behind the pin.
 The tile's four other DRC draws on this build pass (run drc-seeds-2).
 
 | Figure | Release 1.0 (release-1) | Candidate of 1.1 | Run |
@@ -181,8 +182,10 @@ runs are in `runs/`.
   four paths from a tile's drain register to the spine's merge input
   registers (run flat-timing-8). The top alone, through the tile's fast
   Liberty view, reads the worst of them at +12.1 ps, so its hold repair
-  leaves them alone. Why the abstract reads these paths 14 ps better than
-  the flat netlist is not known yet.
+  leaves them alone. The view holds one clock-to-output arc for each pin,
+  about 17 ps longer than the shortest path behind it, so the top reads
+  hold at every tile output that much too well. This is the likely cause,
+  read from the view and the two reports and not yet confirmed.
 - The ECO stage routes the whole die again after any repair, which costs
   about 40 minutes at the top. It times the nets that its hold repair
   changes with no wire, which costs about 250 more hold buffers than a

@@ -133,7 +133,8 @@ $(TILE)/6_final.v: $(STAMPS)/tile-netlist.sha
 # Each session also records the tile's mean register arrival, which sets the
 # latency of the spine's tree at the top.
 tile-views: $(TILE_VIEWS)
-INPUTS_tile-views := $(TILE)/6_final.odb $(TILE)/6_final.spef flow/tile_views.tcl flow/edp_tile.sdc $(COMMON)
+INPUTS_tile-views := $(TILE)/6_final.odb $(TILE)/6_final.spef flow/tile_views.tcl flow/timing_view.tcl \
+	flow/edp_tile.sdc $(COMMON)
 $(TILE)/edp_tile.lef $(TILE)/edp_tile_slow.lib $(TILE)/edp_tile_clock_slow.tcl &: $(STAMPS)/tile-views.sha
 	@echo "== tile views, slow"
 	DESIGN=edp_tile CORNER=slow $(OPENROAD) -log $(TILE)/logs/4_views_slow.log flow/tile_views.tcl
@@ -320,12 +321,13 @@ $(TILE_EXTRACTION) $(TOP_EXTRACTION) build/flat/flat_timing.rpt:
 
 # Top, timing models and abstract, one corner a session
 $(VIEWS)/edp_slice/edp_slice.lef $(VIEWS)/edp_slice/edp_slice_slow.lib &: $(TOP)/6_final.odb $(TOP)/6_final.spef \
-	$(TILE_VIEWS) flow/views.tcl flow/edp_slice.sdc $(COMMON)
+	$(TILE_VIEWS) flow/views.tcl flow/timing_view.tcl flow/edp_slice.sdc $(COMMON)
 	@echo "== top views, slow"
 	@mkdir -p $(VIEWS)/logs
 	DESIGN=edp_slice CORNER=slow $(OPENROAD) -log $(VIEWS)/logs/edp_slice_slow.log flow/views.tcl
 $(VIEWS)/edp_slice/edp_slice_typical.lib $(VIEWS)/edp_slice/edp_slice_fast.lib: $(VIEWS)/edp_slice/edp_slice_%.lib: \
-	$(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_VIEWS) flow/views.tcl flow/edp_slice.sdc $(COMMON)
+	$(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_VIEWS) flow/views.tcl flow/timing_view.tcl \
+	flow/edp_slice.sdc $(COMMON)
 	@echo "== top views, $*"
 	@mkdir -p $(VIEWS)/logs
 	DESIGN=edp_slice CORNER=$* $(OPENROAD) -log $(VIEWS)/logs/edp_slice_$*.log flow/views.tcl

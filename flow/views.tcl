@@ -123,9 +123,11 @@ if {[info exists ::env(VIEW_MODE)]} {
     set_propagated_clock [all_clocks]
     set_wire_models
     read_spef -corner $corner $build/6_final.spef
+    # Take the output load off before any timing, as for the tile
+    set_load 0 [all_outputs]
     report_corner_timing "Views"
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-    puts "Wrote $views/${design}_$corner.lib"
+    source flow/timing_view.tcl
+    write_timing_view $design $corner $views/${design}_$corner.lib
 
     # Write the abstract once, with the slow corner, as for the tile
     if {$corner eq "slow"} {

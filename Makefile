@@ -176,8 +176,9 @@ $(TOP)/2_3_scan.odb: $(STAMPS)/top-scan.sha
 	DESIGN=edp_slice CORNER=slow $(OPENROAD) -log $(TOP)/logs/2_3_scan.log flow/scan_swap.tcl
 
 # Top, placement and repair
+# Every stage that times the top reads the tile's views, so each names them.
 top-place: $(TOP)/3_place.odb
-INPUTS_top-place := $(TOP)/2_3_scan.odb flow/place.tcl flow/edp_slice.sdc $(COMMON)
+INPUTS_top-place := $(TOP)/2_3_scan.odb $(TILE_VIEWS) flow/place.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/3_place.odb: $(STAMPS)/top-place.sha
 	@echo "== top placement"
 	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/3_place.log flow/place.tcl
@@ -199,7 +200,7 @@ $(TOP)/4_1_htree.odb: $(STAMPS)/top-htree.sha
 
 # Top, spine and ring_clk trees, balance and timing repair
 top-cts: $(TOP)/4_cts.odb
-INPUTS_top-cts := $(TOP)/4_1_htree.odb $(TOP)/3_stitch_chains.tsv $(TILE)/edp_tile_clock_slow.tcl flow/top_cts.tcl \
+INPUTS_top-cts := $(TOP)/4_1_htree.odb $(TOP)/3_stitch_chains.tsv $(TILE)/edp_tile_clock_slow.tcl $(TILE_VIEWS) flow/top_cts.tcl \
 	flow/scan_reorder.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/4_cts.odb: $(STAMPS)/top-cts.sha
 	@echo "== top clock trees"
@@ -209,26 +210,26 @@ $(TOP)/4_cts_chains.tsv: $(TOP)/4_cts.odb ;
 # Top, global routing with repair, then detailed routing
 # The two stages save apart, since detailed routing takes over an hour.
 top-groute: $(TOP)/5_1_groute.odb
-INPUTS_top-groute := $(TOP)/4_cts.odb flow/top_groute.tcl flow/edp_slice.sdc $(COMMON)
+INPUTS_top-groute := $(TOP)/4_cts.odb $(TILE_VIEWS) flow/top_groute.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/5_1_groute.odb: $(STAMPS)/top-groute.sha
 	@echo "== top global routing"
 	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_1_groute.log flow/top_groute.tcl
 top-route: $(TOP)/5_route.odb
-INPUTS_top-route := $(TOP)/5_1_groute.odb flow/top_droute.tcl flow/edp_slice.sdc $(COMMON)
+INPUTS_top-route := $(TOP)/5_1_groute.odb $(TILE_VIEWS) flow/top_droute.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/5_route.odb $(TOP)/5_route.spef &: $(STAMPS)/top-route.sha
 	@echo "== top detailed routing"
 	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_route.log flow/top_droute.tcl
 
 # Top, timing ECO on the extracted routing
 top-eco: $(TOP)/5_eco.odb
-INPUTS_top-eco := $(TOP)/5_route.odb $(TOP)/5_route.spef flow/eco.tcl flow/edp_slice.sdc $(COMMON)
+INPUTS_top-eco := $(TOP)/5_route.odb $(TOP)/5_route.spef $(TILE_VIEWS) flow/eco.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/5_eco.odb: $(STAMPS)/top-eco.sha
 	@echo "== top timing ECO"
 	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_eco.log flow/eco.tcl
 
 # Top, fill, final database, extraction and GDS with the tiles' GDS merged
 top-final: $(TOP)/6_final.gds
-INPUTS_top-final := $(TOP)/5_eco.odb flow/final.tcl flow/edp_slice.sdc $(COMMON)
+INPUTS_top-final := $(TOP)/5_eco.odb $(TILE_VIEWS) flow/final.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(STAMPS)/top-final.sha
 	@echo "== top fill and final database"
 	DESIGN=edp_slice FINAL_INPUT=$(TOP)/5_eco.odb $(OPENROAD) -log $(TOP)/logs/6_final.log flow/final.tcl

@@ -194,7 +194,7 @@ The port budgets count from one reference per clock and corner, the mean
 registers by about half a period, so you must clock your interface
 registers at that phase, not at the ``clk`` pin. The figures below are
 measured from the ``clk`` and ``ring_clk`` pins on the routed slice of run
-release-1 with the flow's extraction, midway between the early and late
+top-route-21 with the flow's extraction, midway between the early and late
 arrivals, by ``scripts/port_reference.tcl``.
 
 .. list-table::
@@ -206,21 +206,21 @@ arrivals, by ``scripts/port_reference.tcl``.
      - TT
      - FF
    * - ``clk`` port reference, ``func``
-     - 435.6 ps
-     - 331.6 ps
-     - 275.1 ps
+     - 426.4 ps
+     - 325.5 ps
+     - 270.9 ps
    * - ``clk`` port reference, ``shift``
-     - 432.3 ps
-     - 330.5 ps
-     - 274.2 ps
+     - 436.0 ps
+     - 333.2 ps
+     - 276.4 ps
    * - ``ring_clk`` port reference, ``func``
-     - 209.3 ps
-     - 160.4 ps
-     - 136.0 ps
+     - 219.9 ps
+     - 168.3 ps
+     - 142.6 ps
    * - ``ring_clk`` port reference, ``shift``
-     - 207.8 ps
-     - 159.6 ps
-     - 135.8 ps
+     - 218.1 ps
+     - 167.3 ps
+     - 142.1 ps
 
 The reference moves less from corner to corner than a small neighbour's
 tree does, so match your interface registers to it at SS. At FF they then
@@ -457,6 +457,16 @@ Netlist    Verilog netlist of the level
 SPEF       Sign-off extraction at each corner
 SDC        Constraints of ``func`` and ``shift`` with every value resolved
 =========  =================================================================
+
+Each Liberty view holds one clock-to-output arc for each output pin. The SS
+and TT views give the latest arrival at the pin, for setup, and the FF view
+gives the earliest, for hold, so time setup at SS and hold at FF through
+them. The timer's model writer keeps only the latest arrival, so the flow
+moves each clock-to-output table of the FF view down to the earliest arrival
+at the pin, by up to 98 ps on the slice where an output has both short and
+long paths behind it. The five outputs that ``rst_n`` and ``ring_rst_n``
+gate also have a combinational arc from the reset, which keeps its latest
+delay. The views carry no derates, so your own derates apply to them.
 
 The tile's SDC in the views carries its port budgets, 60% of the period to
 the spine and 40% to the tile. The flat timing reports by path class, mode

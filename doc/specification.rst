@@ -683,11 +683,11 @@ plus 27 ps, and it stands well above the target's figure even for a pair
 whose own skew is small. Flat timing names the timer's pair and gives that
 pair's own skew, counted as the target counts it.
 
-In run flat-timing-7 the timer's figure is 191.1 ps. Its pair launches at
-the spine's row register ``u_spine/u_rows/pin_valid`` (470.1 ps late) and
+In run flat-timing-9 the timer's figure is 213.1 ps. Its pair launches at
+the spine's row register ``u_spine/u_rows/pin_valid`` (481.1 ps late) and
 captures at the clock pin of the clock gate ``u_spine/u_rows/u_first_gate``
-(287.9 ps early), less 18.0 ps of CRPR, plus 27 ps. A clock gate's clock pin
+(277.0 ps early), less 18.0 ps of CRPR, plus 27 ps. A clock gate's clock pin
 sits above the branch it gates, so it is clocked well ahead of its flops,
-and this pair's own skew is 132.0 ps. The gate's enable is timed against
+and this pair's own skew is 154.7 ps. The gate's enable is timed against
 that early edge by the setup check, which passes. Over every flop of both
-levels the skew is 50.6 ps, within the target's 100 ps.
+levels the skew is 49.7 ps, within the target's 100 ps.

@@ -241,8 +241,11 @@ if {$high_pins == 0} {
 }
 
 # Trace a net back through buffers to its source net
+# Placement repair strings long chains on scan_en, 34 buffers deep to one
+# clock gate of run top-route-21, so the trace follows up to 256. A longer
+# chain gives no source, which fails the gate.
 proc source_net {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 256} {incr depth} {
         if {$net eq "NULL"} {
             return ""
         }

@@ -371,15 +371,16 @@ the feed points comes on top of that.
      - Measured, VDD and VSS
    * - Tile, from its M5 pins to its cells
      - 1%
-     - 0.53% and 0.57%, from the tile's sign-off
+     - 0.46% and 0.45%, from the tile's sign-off
    * - Top, from the M9 feed points to the tile pins
      - 2%
-     - 1.53% and 1.96%, from ``scripts/flat_ir.tcl``
+     - 1.46% and 1.90%, from ``scripts/flat_ir.tcl``
    * - Flat, from a feed point to any cell
      - 3%
-     - 1.99% and 2.48%, from ``scripts/flat_ir.tcl``
+     - 2.06% and 2.43%, from ``scripts/flat_ir.tcl``
 
-The figures are from run release-1.
+The tile's figures are from its sign-off in run candidate-1, and the top's
+and the flat ones from the project's check on run top-route-21.
 
 Each SRAM is counted at 3 mW, 36 mW for the 12, as the specification
 estimates, because the SRAM model is an abstract. The logic's power comes

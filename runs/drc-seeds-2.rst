@@ -1,5 +1,5 @@
 Other DRC draws on the release candidate
-=======================================
+========================================
 
 The sign-off command's DRC check runs the kit's deck on a fifth of each
 level's windows, and ``--seed`` draws other windows. Run drc-seeds-2 ran

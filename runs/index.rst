@@ -98,7 +98,10 @@ top-route-20     top       final         +42.4      0          +3.5      0      
 candidate-1      tile      sign-off      +28.6      0          +9.8      none         0      25,743  candidate-1
 top-signoff-10   top       sign-off      +42.4      0          +5.1      none         0      36,771  top-signoff-10
 flat-timing-8    both      flat timing   +28.6      0          -2.0      none         none   none    flat-timing-8
-drc-seeds-2      tile      DRC draws     not timed  not timed  not timed none         0      none    drc-seeds-2
+drc-seeds-2      tile      DRC draws     not timed  not timed  none      none         0      none    drc-seeds-2
+top-route-21     top       final         +63.8      0          +4.2      0            0      37,459  top-route-21
+top-signoff-11   top       sign-off      +63.8      0          +4.2      none         0      37,459  top-signoff-11
+flat-timing-9    both      flat timing   +28.6      0          +5.5      none         none   none    flat-timing-9
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -228,3 +231,9 @@ Run candidate-1 is ``make -j2 tile top`` of commit b44dc17 from a clean
 checkout on a newly installed machine. Its tile and slice repeat runs
 tile-route-3 and top-route-20, and its rows are the sign-off command's own.
 Run flat-timing-8 times it flat, and fails hold at FF by 2.0 ps.
+
+Run top-route-21 rebuilds the slice from placement on the candidate's tile,
+with the tile's timing views written again so that the fast view gives the
+earliest arrival at each output. Its final row is timed with the final
+stage's extraction. Run top-signoff-11 is the sign-off command's run on it,
+and flat-timing-9 times it flat.

@@ -20,14 +20,14 @@ pair of tiles and a root for the spine's own tree. Each branch drives a tap
 a double-width, double-spacing rule on M6 and M7, and the route keeps non-leaf
 clock nets on those layers.
 
-====================  ==========  ===================================
-Point                 SS (ps)     Note
-====================  ==========  ===================================
-clk port              39.5        BUFx4 driver into 84 um of M6
-H-tree root output    162.7       three trunk repeaters
-Taps, four tiles      225.9-226.2 spread 0.3 ps
-Tiles' registers      420.7       taps plus the tile's 194.6 ps mean
-====================  ==========  ===================================
+==================  =========================  ==================================
+Point               SS (ps)                    Note
+==================  =========================  ==================================
+clk port            39.5                       BUFx4 driver into 84 um of M6
+H-tree root output  162.7                      three trunk repeaters
+Taps, four tiles    225.9-226.2 spread 0.3 ps
+Tiles' registers    420.7                      taps plus the tile's 194.6 ps mean
+==================  =========================  ==================================
 
 The plan estimated 170 ps for the trunk and 65 ps for the H-tree. The
 estimate with clock wires on M6 gives 163 ps and 63 ps.
@@ -64,17 +64,16 @@ Three changes, each measured on the same placement:
   wire and load made the moved groups later than estimated, and the spread
   grew to 523 ps.
 
-=========================  ===============  ===============  ===============
-Figure at SS               LVT trees         SLVT, gates moved SLVT, split,
-                                                               delayed
-=========================  ===============  ===============  ===============
-Group means (ps)           377-592 (flops)  398.6-503.0      474.7-504.8
-Tiles' registers (ps)      420.7            420.7            487.1
-Delay buffers              1                177              877
-Hold WNS before repair     -142.5           -77.1            -44.5
-Hold buffers after repair  7,066, stopped   10,730           9,690
-Setup WNS after repair     not reached      +15.6            +14.2
-=========================  ===============  ===============  ===============
+=========================  ===============  =================  ====================
+Figure at SS               LVT trees        SLVT, gates moved  SLVT, split, delayed
+=========================  ===============  =================  ====================
+Group means (ps)           377-592 (flops)  398.6-503.0        474.7-504.8
+Tiles' registers (ps)      420.7            420.7              487.1
+Delay buffers              1                177                877
+Hold WNS before repair     -142.5           -77.1              -44.5
+Hold buffers after repair  7,066, stopped   10,730             9,690
+Setup WNS after repair     not reached      +15.6              +14.2
+=========================  ===============  =================  ====================
 
 The first column was measured before the scan chains were stitched, the
 other two after.

@@ -72,17 +72,17 @@ Causes and fixes
 Project checks on the same database
 -----------------------------------
 
-===========================  ================  ===========  ======
-Check                        Measured          Limit        Result
-===========================  ================  ===========  ======
-Floorplan, top               channel 8.31 um   10 um        pass
-SLVT share, top              6.52% by area     35%          pass
-Hold-buffer area, top        12.48%            under 8%     miss
-Flat static IR drop, VDD     6.65%             3%           miss
-Flat static IR drop, VSS     6.28%             3%           miss
-Scan flush, nine top chains  all flush         every chain  pass
-Flat timing                  see flat-timing-1              miss
-===========================  ================  ===========  ======
+===========================  =================  ===========  ======
+Check                        Measured           Limit        Result
+===========================  =================  ===========  ======
+Floorplan, top               channel 8.31 um    10 um        pass
+SLVT share, top              6.52% by area      35%          pass
+Hold-buffer area, top        12.48%             under 8%     miss
+Flat static IR drop, VDD     6.65%              3%           miss
+Flat static IR drop, VSS     6.28%              3%           miss
+Scan flush, nine top chains  all flush          every chain  pass
+Flat timing                  see flat-timing-1  every class  miss
+===========================  =================  ===========  ======
 
 The scan flush ran in Verilator, which keeps no unknown values. The flat
 IR drop uses the tile's STA power at default activity, 39.6 mW a tile

@@ -24,17 +24,17 @@ tried again, reads as in run top-signoff-9 and stays open on its ``tool:``
 row, whose figures were brought up to date. The project's flat check stands
 in for it (run candidate-1).
 
-=============================  ==========  ==============
-Figure, sign-off extraction    release-1   top-signoff-10
-=============================  ==========  ==============
-Setup at SS                    +65.4 ps    +42.4 ps
-Hold at FF                     +5.8 ps     +5.1 ps
-Static IR drop, VDD            3.05%       3.12%
-Static IR drop, VSS            3.59%       3.63%
-Power, workload                111.0 mW    112.0 mW
-Cell area                      6,012.4 um2 5,959.4 um2
-Wire length                    479,488 um  475,539 um
-=============================  ==========  ==============
+===========================  ===========  ==============
+Figure, sign-off extraction  release-1    top-signoff-10
+===========================  ===========  ==============
+Setup at SS                  +65.4 ps     +42.4 ps
+Hold at FF                   +5.8 ps      +5.1 ps
+Static IR drop, VDD          3.05%        3.12%
+Static IR drop, VSS          3.59%        3.63%
+Power, workload              111.0 mW     112.0 mW
+Cell area                    6,012.4 um2  5,959.4 um2
+Wire length                  479,488 um   475,539 um
+===========================  ===========  ==============
 
 The worst hold at FF is at the ring's input register ``frame[20]`` from
 the port ``ring_in_data[20]``.

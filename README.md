@@ -8,7 +8,7 @@ token's 2,048-bit activation shard into the expert buffer at one 512-bit beat
 per cycle. Four hardened sorting tiles (`edp_tile`, three SRAMs each) sit in
 mirrored pairs around a flat spine in the top `edp_slice`.
 
-![The slice as built in run candidate-1: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
+![The slice as built in run top-route-21: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
 
 The design is built and signed off as far as the sign-off command can
 serve it. Release 1.0 rests on run release-1, a whole `make signoff` of
@@ -64,21 +64,28 @@ the ring, the resets and what is not signed off.
 ## Toward release 1.1
 
 Release 1.1 is not released yet. It takes the tile's planned clock tree,
-every shape inside the outline at both levels, and a record check that make
-signoff judges. Its candidate, run candidate-1, built commit b44dc17 whole
-from a clean checkout and an empty build folder, and repeated the tile of
-run tile-route-3 and the slice of run top-route-20 exactly. The tile gives
-SIGNOFF PASS with 29 checks, the lock and record checks included, and with
-`--release` too. The slice now meets setup at SS by 42.4 ps on the flow's
-extraction, where run top-route-18 missed by 40.4 ps, since global route
-repairs setup with 60 ps to spare. The slice's sign-off gives SIGNOFF OPEN with only its `tool:` IR row open (run top-signoff-10). Flat hold at FF misses by
-2.0 ps on four tile-to-spine paths (run flat-timing-8), which release 1.0
-met, so the candidate is not released. The top alone reads those paths
-14 ps better through the tile's abstract, whose single arc per output
-follows a longer path than the shortest one behind the pin.
-The tile's four other DRC draws on this build pass (run drc-seeds-2).
+every shape inside the outline at both levels, a record check that make
+signoff judges, and timing views that give the next level up the earliest
+clock-to-output arrival for hold. Its candidate, run candidate-1, built
+commit b44dc17 whole from a clean checkout and repeated the tile of run
+tile-route-3 exactly. The tile gives SIGNOFF PASS with 29 checks, the lock
+and record checks included, and with `--release` too.
 
-| Figure | Release 1.0 (release-1) | Candidate of 1.1 | Run |
+On that candidate flat hold at FF missed by 2.0 ps on four tile-to-spine
+paths (run flat-timing-8), while the slice alone read them at +12.1 ps.
+The tile's timing views kept only the latest arrival at each output and
+counted the output load twice. Commit 0415ff4 and the two after it write
+the fast view with the earliest arrival, take the load off first, and let
+every top stage depend on the views. On them the slice was rebuilt from
+placement (run top-route-21, commit a783a88 over the candidate's tile).
+Flat timing then passes every class in func and shift at SS and FF (run
+flat-timing-9), and the slice's sign-off gives SIGNOFF OPEN with 29 checks
+passing and only its `tool:` IR row open (run top-signoff-11). The whole
+`make signoff` from a clean checkout, the slice's other DRC draws and its
+`--release` run remain. The tile's four other DRC draws pass (run
+drc-seeds-2).
+
+| Figure | Release 1.0 (release-1) | Toward 1.1 | Run |
 |---|---|---|---|
 | Tile sign-off command | SIGNOFF PASS, 28 checks, lock not applicable | SIGNOFF PASS, 29 checks, lock and record included, and with `--release` | candidate-1 |
 | Tile register arrival spread at SS | 143.5 ps, late arrival (tile-route-1) | 23.5 ps, midway | tile-route-3 |
@@ -87,15 +94,16 @@ The tile's four other DRC draws on this build pass (run drc-seeds-2).
 | Tile hold at FF, sign-off extraction | +2.3 ps | +9.8 ps | candidate-1 |
 | Tile hold buffers | 7.90%, 4,091 | 6.94%, 3,597 (6% aimed at, missed) | tile-route-3 |
 | Tile utilization, routed | 56.7% | 56.8% | tile-route-3 |
-| Shapes past the outline | up to 23 nm, both levels' north and south edges | none, final databases and GDS | candidate-1 |
-| Top sign-off command | SIGNOFF OPEN, open `ir` (`tool:`) | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`) | top-signoff-10 |
-| Top setup at SS, sign-off extraction | +65.4 ps | +42.4 ps | top-signoff-10 |
-| Top hold at FF, sign-off extraction | +5.8 ps | +5.1 ps | top-signoff-10 |
-| Top hold buffers | 6.43%, 5,302 | 5.93%, 4,851 | top-route-20 |
-| Flat setup at SS, func | +5.5 ps | +28.6 ps | flat-timing-8 |
-| Flat hold at FF, func and shift | +2.3 ps | -2.0 ps, four tile-to-spine paths (missed) | flat-timing-8 |
-| Skew over every flop, clk | 79.8 ps | 58.6 ps | flat-timing-8 |
-| Timer's report_clock_skew | 198.5 ps, pair not named | 201.8 ps, a flop to a clock gate's pin, whose own skew is 144.5 ps | flat-timing-8 |
+| Shapes past the outline | up to 23 nm, both levels' north and south edges | none, final databases and GDS | candidate-1, top-route-21 |
+| Top sign-off command | SIGNOFF OPEN, open `ir` (`tool:`) | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`) | top-signoff-11 |
+| Top setup at SS, sign-off extraction | +65.4 ps | +63.8 ps | top-signoff-11 |
+| Top hold at FF, sign-off extraction | +5.8 ps | +4.2 ps | top-signoff-11 |
+| Top hold buffers | 6.43%, 5,302 | 6.74%, 5,554 | top-route-21 |
+| Top static drop, flat check | 1.53% VDD, 1.96% VSS | 1.46% VDD, 1.90% VSS | top-route-21 |
+| Flat setup at SS, func | +5.5 ps | +28.6 ps | flat-timing-9 |
+| Flat hold at FF, func and shift | +2.3 ps | +5.5 ps | flat-timing-9 |
+| Skew over every flop, clk | 79.8 ps | 49.7 ps | flat-timing-9 |
+| Timer's report_clock_skew | 198.5 ps, pair not named | 213.1 ps, a flop to a clock gate's pin, whose own skew is 154.7 ps | flat-timing-9 |
 
 ## RTL freeze
 
@@ -178,20 +186,17 @@ runs are in `runs/`.
   failed to pair 13 registers whose synthesised names differ from the RTL's,
   on a netlist that differs from a passing one only in its scan inputs, so
   the tile keeps its chains in their order by location.
-- On the candidate of release 1.1, flat hold at FF misses by 2.0 ps on
-  four paths from a tile's drain register to the spine's merge input
-  registers (run flat-timing-8). The top alone, through the tile's fast
-  Liberty view, reads the worst of them at +12.1 ps, so its hold repair
-  leaves them alone. The view holds one clock-to-output arc for each pin,
-  about 17 ps longer than the shortest path behind it, so the top reads
-  hold at every tile output that much too well. This is the likely cause,
-  read from the view and the two reports and not yet confirmed.
+- The timing views give one clock-to-output arc for each output. The fast
+  view holds the earliest arrival, for hold, and the slow and typical views
+  the latest, for setup, so fast-corner setup through a view reads a little
+  early. The five reset-gated outputs of the slice keep a combinational arc
+  from the reset with its latest delay only.
 - The ECO stage routes the whole die again after any repair, which costs
   about 40 minutes at the top. It times the nets that its hold repair
   changes with no wire, which costs about 250 more hold buffers than a
   placement estimate.
-- The `ring_clk` taps spread 24.2 ps over the four tiles. No limit is set
-  for them, and the flat timing script reports the figure only.
+- The `ring_clk` taps spread 17.1 ps over the four tiles (run
+  flat-timing-9). No limit is set for them, and the flat timing script reports the figure only.
 - The north and south pins stand in a 59 um span over the spine, 1,041 of
   them on the north edge, so the neighbours must bring those buses in from
   directly north and south through a channel (design review DR-24 to

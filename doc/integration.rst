@@ -464,7 +464,7 @@ and TT views give the latest arrival at the pin, for setup, and the FF view
 gives the earliest, for hold, so time setup at SS and hold at FF through
 them. The timer's model writer keeps only the latest arrival, so the flow
 moves each clock-to-output table of the FF view down to the earliest arrival
-at the pin, by up to 98 ps on the slice where an output has both short and
+at the pin, by up to 106 ps on the slice where an output has both short and
 long paths behind it. The five outputs that ``rst_n`` and ``ring_rst_n``
 gate also have a combinational arc from the reset, which keeps its latest
 delay. The views carry no derates, so your own derates apply to them.

@@ -102,6 +102,7 @@ drc-seeds-2      tile      DRC draws     not timed  not timed  none      none   
 top-route-21     top       final         +63.8      0          +4.2      0            0      37,459  top-route-21
 top-signoff-11   top       sign-off      +63.8      0          +4.2      none         0      37,459  top-signoff-11
 flat-timing-9    both      flat timing   +28.6      0          +5.5      none         none   none    flat-timing-9
+views-2          both      views         +63.8      0          +4.2      none         none   none    views-2
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -236,4 +237,5 @@ Run top-route-21 rebuilds the slice from placement on the candidate's tile,
 with the tile's timing views written again so that the fast view gives the
 earliest arrival at each output. Its final row is timed with the final
 stage's extraction. Run top-signoff-11 is the sign-off command's run on it,
-and flat-timing-9 times it flat.
+and flat-timing-9 times it flat. Run views-2 writes the hand-off views
+from it and loads them as an integrator would.

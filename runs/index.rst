@@ -103,6 +103,7 @@ top-route-21     top       final         +63.8      0          +4.2      0      
 top-signoff-11   top       sign-off      +63.8      0          +4.2      none         0      37,459  top-signoff-11
 flat-timing-9    both      flat timing   +28.6      0          +5.5      none         none   none    flat-timing-9
 views-2          both      views         +63.8      0          +4.2      none         none   none    views-2
+drc-seeds-3      top       DRC draws     not timed  not timed  none      none         0      none    drc-seeds-3
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and

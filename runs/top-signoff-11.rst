@@ -43,9 +43,24 @@ tile-to-spine class at +5.5 ps (run flat-timing-9), so the view reads these
 paths a little early, which is the safe side. Run top-signoff-10 read them
 through the old view, which gave the latest arrival.
 
+The release bars
+----------------
+
+The same command with ``--release`` on the same database (``--out`` of its
+own, 8 jobs) gives SIGNOFF FAIL with 30 checks passing and only ``ir``
+failing, since the release bars allow nothing open, as in run release-1.
+Its record check compared the figures with the rows that run
+top-signoff-11 had written, and passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    FAIL  ir           0 of 2 items passed, 1523 s
+    PASS  drc          3 of 3 items passed, 4138 s
+    SIGNOFF FAIL edp_slice (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, rebuilt
+
 What was not run
 ----------------
 
 The record check is judged only by ``make signoff`` against the committed
 rows. This run judged a fifth of the DRC windows, and the other draws are
-recorded in run drc-seeds-3.
+in run drc-seeds-3.

@@ -81,8 +81,10 @@ placement (run top-route-21, commit a783a88 over the candidate's tile).
 Flat timing then passes every class in func and shift at SS and FF (run
 flat-timing-9), and the slice's sign-off gives SIGNOFF OPEN with 29 checks
 passing and only its `tool:` IR row open (run top-signoff-11). The whole
-`make signoff` from a clean checkout, the slice's other DRC draws and its
-`--release` run remain. The tile's four other DRC draws pass (run
+`make signoff` from a clean checkout remains. The slice's `--release` run
+fails only on that IR row, as in release 1.0, and its record check passes
+against the committed figures. Two of the slice's four other DRC draws
+pass and two had not finished (run drc-seeds-3). The tile's four pass (run
 drc-seeds-2).
 
 | Figure | Release 1.0 (release-1) | Toward 1.1 | Run |

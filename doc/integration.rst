@@ -257,8 +257,10 @@ own side, as follows.
 With no hold margin of your own, the window is therefore up to 8 ps late and
 up to your minimum clock-to-output delay early.
 
-``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, and must stay at or
-below a quarter of the ``clk`` frequency. Its 4 ns budgets count from its own
+``ring_clk`` is asynchronous to ``clk``. In normal operation it must lie
+between 1/20 and 1/4 of the ``clk`` frequency and at most 100 MHz, the
+frequency at which it is timed (56 to 100 MHz at 1.125 GHz), as Interface of
+the slice, section Clock ratio, gives. Its 4 ns budgets count from its own
 reference in the table. In ``shift`` both clocks run at 100 MHz.
 
 Regenerating the clock trunk and H-tree
@@ -291,18 +293,20 @@ You may assert either alone at any time.
    * - Reset alone
      - Effect
    * - ``rst_n``
-     - Discards every batch in flight and every queued descriptor. For 64
-       ``clk`` cycles after ``rst_n`` rises the slice holds ``key_ready``,
+     - Discards every batch in flight and every queued descriptor. While
+       ``rst_n`` is low, in the cycle in which it rises and in the 64
+       ``clk`` cycles after that, the slice holds ``key_ready``,
        ``act_req_valid``, ``exp_wr_valid`` and ``count_valid`` low and
        ignores ``act_rsp_valid``, so a read answered across the reset is
        never written. CAPACITY and BATCH_SIZE keep their values. A START
        that reaches the spine node while ``rst_n`` is low is lost.
    * - ``ring_rst_n``
-     - Holds ``ring_out_valid`` low and drops frames. A frame that enters
-       in the first seven ``ring_clk`` cycles after the release is dropped,
-       and one that enters in the eighth or later is served. CAPACITY and
-       BATCH_SIZE return to their reset values, and a START not yet taken
-       by the ``clk`` domain is lost. Batches already started go on.
+     - Holds ``ring_out_valid`` low and drops frames. Counting the first
+       rising edge of ``ring_clk`` at which ``ring_rst_n`` is high as edge
+       1, a frame taken at edges 1 to 7 is dropped and one taken at edge 8
+       or later is served. CAPACITY and BATCH_SIZE return to their reset
+       values, and a START not yet taken by the ``clk`` domain is lost.
+       Batches already started go on.
 
 A reset never starts a batch by itself. The assertion of ``rst_n`` is
 asynchronous at the outputs too. ``key_ready``, ``act_req_valid``,

@@ -112,11 +112,11 @@ width (2,304 cycles at W = 4). The bench measures this as the figure
 Gather
 ~~~~~~
 
-For each kept key, in key order, the slice issues four requests, beats 0 to 3,
-with ``act_req_addr = {token, beat}``. The activation buffer takes a request
-in every cycle and answers each with one ``act_rsp_valid`` beat, in request
-order, 1 to 32 cycles later. The latency may differ from beat to beat, but the
-order may not change.
+For each kept key, in key order and batch by batch, the slice issues four
+requests, beats 0 to 3, with ``act_req_addr = {token, beat}``. The activation
+buffer takes a request in every cycle and answers each with one
+``act_rsp_valid`` beat, in request order, 1 to 32 cycles later. The latency
+may differ from beat to beat, but the order may not change.
 
 Every answered beat appears as an expert buffer write exactly 4 cycles after
 it arrives. If ``act_rsp_valid`` is high in cycle t, ``exp_wr_valid`` is high
@@ -218,15 +218,27 @@ Clamping and rounding act on the DATA field as written, bits 15:0.
 Tile registers (NODE 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====  ===========  ====  =====  ============================================
-Reg   Name         Bits  Reset  Function
-====  ===========  ====  =====  ============================================
-0     TILE_STATUS  15:0  0      Read only. Bit 0 SORTING, bit 1 DRAINING,
-                                bit 2 BATCH_READY (the tile's
-                                ``key_batch_ready``), bits 7:3 zero,
-                                bits 15:8 the number of batches
-                                sorted, modulo 256
-====  ===========  ====  =====  ============================================
+====  ===========  ====  ========================  =======================
+Reg   Name         Bits  Reset                     Function
+====  ===========  ====  ========================  =======================
+0     TILE_STATUS  15:0  0 while the tile's clk    Read only, see below
+                         domain is in reset, and
+                         0x0004 (BATCH_READY)
+                         once the tile is idle
+                         after it
+====  ===========  ====  ========================  =======================
+
+====  ============  ========================================================
+Bits  Field         Meaning
+====  ============  ========================================================
+0     SORTING       Set from a batch's first row until the tile has sorted
+                    it
+1     DRAINING      Set while a sorted batch waits for the drain or drains,
+                    until its end transfer
+2     BATCH_READY   The tile's ``key_batch_ready``
+7:3   Reserved      0
+15:8  SORTED_COUNT  Batches sorted, modulo 256
+====  ============  ========================================================
 
 TILE_STATUS is sampled from the clk domain like STATUS.
 
@@ -234,9 +246,10 @@ Clock ratio
 ~~~~~~~~~~~
 
 In normal operation ``ring_clk`` must lie between 1/20 and 1/4 of the ``clk``
-frequency (56 to 281 MHz at 1.125 GHz). CONTROL crosses into the clk domain
-with its descriptor held beside a toggle for one ``ring_clk`` cycle, which
-needs at least four clk cycles. STATUS crosses the other way held for 64 clk
+frequency and at most 100 MHz, the frequency at which it is timed (56 to
+100 MHz at 1.125 GHz). CONTROL crosses into the clk domain with its
+descriptor held beside a toggle for one ``ring_clk`` cycle, which needs at
+least four clk cycles. STATUS crosses the other way held for 64 clk
 cycles, which must cover the three ``ring_clk`` cycles of its capture.
 
 Resets
@@ -249,12 +262,14 @@ low for at least one rising edge of its clock.
 Reset of the clk domain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, and for 64 clk cycles after it rises, ``key_ready``,
-``act_req_valid``, ``exp_wr_valid`` and ``count_valid`` are low, and
-``act_rsp_valid`` is ignored. The reset discards every batch in flight and
-every queued descriptor. CAPACITY and BATCH_SIZE keep their values. The
-clk-domain fields of STATUS return to their reset values: FREE to 4, and
-START_LOST, BUSY and DONE_COUNT to 0.
+While ``rst_n`` is low, in the cycle in which it rises and in the 64 cycles
+after that, ``key_ready``, ``act_req_valid``, ``exp_wr_valid`` and
+``count_valid`` are low, and ``act_rsp_valid`` is ignored. The reset discards
+every batch in flight and every queued descriptor. CAPACITY and BATCH_SIZE
+keep their values. The clk-domain fields of STATUS return to their reset
+values: FREE to 4, and START_LOST, BUSY and DONE_COUNT to 0. Each tile's
+TILE_STATUS returns to its reset value, so its count of sorted batches,
+SORTED_COUNT, restarts at 0.
 
 A beat that answers a request from before the reset is never written. The
 64-cycle guard is longer than the 34-cycle round trip of a request, so every
@@ -268,9 +283,9 @@ Reset of the ring domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and frames are dropped.
-A frame that enters in the first seven ``ring_clk`` cycles after
-``ring_rst_n`` rises is dropped, and one that enters in the eighth cycle or
-later is served. Frames inside the ring are lost. CAPACITY and
+Counting the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is
+high as edge 1, a frame taken at edges 1 to 7 is dropped and one taken at edge
+8 or later is served. Frames inside the ring are lost. CAPACITY and
 BATCH_SIZE return to their reset values. A START not yet taken by the clk
 domain is lost, and a reset never starts a batch by itself. Batches already
 started, and queued descriptors, go on.
@@ -374,10 +389,12 @@ batch parity starts at 0 after reset and flips after each end transfer. While
 ``sort_skip_valid`` is high and ``sort_skip_batch`` equals the parity of the
 batch being drained, the tile may leave out any key of expert
 ``sort_skip_expert``. The spine raises it only once that expert has CAPACITY
-keys kept, so every such key would be dropped. The spine lowers
-``sort_skip_valid`` at a tile in the cycle after it takes that tile's end
-transfer, so the skip never outlives its batch even where the parity of a
-later batch repeats.
+keys kept, so every such key would be dropped. It never raises
+``sort_skip_valid`` with a batch's parity before the tile's end transfer of
+the batch before it, so how a tile would treat such a skip is free. If a
+batch's end transfer is in cycle t, ``sort_skip_valid`` is low from cycle
+t+1, so the skip never outlives its batch even where the parity of a later
+batch repeats.
 
 Tile ring node
 ~~~~~~~~~~~~~~

@@ -279,12 +279,12 @@ hot-expert runs measure the result.
 Reset guard
 ~~~~~~~~~~~
 
-For 64 clk cycles after ``rst_n`` rises, the spine issues no request and
-ignores ``act_rsp_valid``. The last request before a reset can be answered up
-to 34 cycles later, so the guard leaves 30 cycles of margin over the round
-trip. Without it, a 16-key batch, which runs no merge pass, could have a new
-request outstanding about 25 cycles after the reset and take a stale beat as
-its answer.
+While ``rst_n`` is low, in the cycle in which it rises and in the 64 cycles
+after that, the spine issues no request and ignores ``act_rsp_valid``. The
+last request before a reset can be answered up to 34 cycles later, so the
+guard leaves 30 cycles of margin over the round trip. Without it, a 16-key
+batch, which runs no merge pass, could have a new request outstanding about 25
+cycles after the reset and take a stale beat as its answer.
 
 Clocks and resets
 -----------------
@@ -297,8 +297,10 @@ Clock          func                       shift
 =============  =========================  =================================
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. In normal operation
-``ring_clk`` must run at most at a quarter of the ``clk`` frequency, because a
-start's descriptor is held beside its toggle for one ``ring_clk`` cycle.
+``ring_clk`` must lie between 1/20 and 1/4 of the ``clk`` frequency and at
+most 100 MHz, the frequency at which it is timed (56 to 100 MHz at
+1.125 GHz). Interface of the slice, section Clock ratio, gives the reasons
+for the two ratios.
 
 Port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. From the pin, ``act_req`` would keep only

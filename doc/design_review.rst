@@ -164,8 +164,8 @@ that covers each row. The run records in ``runs/`` give the figures.
        outstanding about 25 cycles after a clk reset, while a beat answering
        a request from before the reset can still arrive up to 34 cycles
        after it. The stale beat is taken as the new answer.
-     - For 64 clk cycles after ``rst_n`` rises, the slice issues no request
-       and ignores read data.
+     - While ``rst_n`` is low, in the cycle in which it rises and in the 64
+       cycles after that, the slice issues no request and ignores read data.
      - bench run test=reset_clk with a 16-key batch right after
        the reset at 32 cycles of read latency
    * - DR-15

@@ -87,7 +87,8 @@
       "+test=hot_expert",
       "+test=corners",
       "+test=registers",
-      "+test=pad_keys"
+      "+test=pad_keys",
+      "+test=dropped_runs"
     ]
   },
   "spec": "doc/interface.rst",

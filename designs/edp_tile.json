@@ -82,7 +82,8 @@
       "+test=hot_expert",
       "+test=corners",
       "+test=registers",
-      "+test=pad_keys"
+      "+test=pad_keys",
+      "+test=dropped_runs"
     ],
     "data": [
       "tests/cases"

@@ -476,6 +476,73 @@ def case_pad_keys():
     return "keys equal to the pad word and equal keys", batches
 
 
+def named_share(rng, named, fill_experts, size=1024):
+    """A tile share with the named keys and a random fill of other experts
+
+    named lists (expert, count, lowest priority, highest priority). The fill
+    draws its experts from fill_experts only, so that each named expert has
+    exactly the named number of keys in the share.
+    """
+    share = []
+    for expert, count, low, high in named:
+        for _ in range(count):
+            share.append(make_key(expert, rng.between(low, high), rng.below(2048), rng.below(2)))
+    while len(share) < size:
+        expert = fill_experts[rng.below(len(fill_experts))]
+        share.append(make_key(expert, random_priority(rng), rng.below(2048), rng.below(2)))
+    rng.shuffle(share)
+    return share
+
+
+# Dropped runs: whole tile shares of one expert below the priorities that fill it
+DROPPED_LOW = (0x0000, 0x0FFF)
+DROPPED_HIGH = (0x2000, 0x3FFF)
+DROPPED_X = 20
+
+# Each layout names, per tile, the whole-share expert (or None) and the experts
+# of which the tile carries 16 keys of high priority
+DROPPED_LAYOUTS = [
+    ("a", "tile 3 all expert 63", [(None, [63]), (None, [63]), (None, [63]), (63, [])]),
+    ("a0", "tile 0 all expert 0", [(0, []), (None, [0]), (None, [0]), (None, [0])]),
+    ("amid", "tile 1 all expert 31 (control)", [(None, [31]), (31, []), (None, [31]), (None, [31])]),
+    ("b", "tiles 0 and 1 all expert %d and %d" % (DROPPED_X, DROPPED_X + 1),
+     [(DROPPED_X, []), (DROPPED_X + 1, []), (None, [DROPPED_X, DROPPED_X + 1]),
+      (None, [DROPPED_X, DROPPED_X + 1])]),
+    ("c", "tiles 0, 1 and 2 all expert %d, %d and %d" % (DROPPED_X, DROPPED_X + 1, DROPPED_X + 2),
+     [(DROPPED_X, []), (DROPPED_X + 1, []), (DROPPED_X + 2, []),
+      (None, [DROPPED_X, DROPPED_X + 1, DROPPED_X + 2])]),
+]
+
+
+def dropped_batch(rng, layout):
+    hot = set()
+    for whole, sprinkled in layout:
+        if whole is not None:
+            hot.add(whole)
+        hot.update(sprinkled)
+    fill = [expert for expert in range(EXPERTS) if expert not in hot]
+    shares = []
+    for whole, sprinkled in layout:
+        if whole is not None:
+            named = [(whole, 1024) + DROPPED_LOW]
+        else:
+            named = [(expert, 16) + DROPPED_HIGH for expert in sprinkled]
+        shares.append(named_share(rng, named, fill))
+    return Batch(interleave(shares), 16)
+
+
+def case_dropped_runs():
+    rng = SplitMix(1011)
+    batches = []
+
+    # Four back-to-back batches of each layout, a fresh random fill in each
+    for _, _, layout in DROPPED_LAYOUTS:
+        for _ in range(4):
+            batches.append(dropped_batch(rng, layout))
+    names = "; ".join("%s: %s" % (name, text) for name, text, _ in DROPPED_LAYOUTS)
+    return "runs of dropped keys at CAPACITY 16, four batches of 4,096 keys for each layout (%s)" % names, batches
+
+
 CASES = {
     "workload": case_workload,
     "sort_time": case_sort_time,
@@ -487,6 +554,7 @@ CASES = {
     "corners": case_corners,
     "registers": case_registers,
     "pad_keys": case_pad_keys,
+    "dropped_runs": case_dropped_runs,
 }
 
 

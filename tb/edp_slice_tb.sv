@@ -1472,6 +1472,107 @@ module edp_slice_tb;
     check_status(4, 0, 0, batch_count);
   endtask
 
+  // Runs of dropped keys where whole tile shares of one expert meet
+
+  // Layouts of the dropped_runs case, four batches each, in the model's order
+  localparam int DROPPED_LAYOUTS = 5;
+  localparam int DROPPED_BATCHES = 4;
+
+  // Write-free stretches between writes, for the report of dropped_runs
+  longint gap_first [$];
+  longint gap_length [$];
+  longint previous_write = -1;
+  bit     track_gaps = 1'b0;
+
+  always @(posedge clk) begin
+    if (track_gaps && exp_wr_valid) begin
+      if (previous_write >= 0 && cycle - previous_write > 1) begin
+        gap_first.push_back(previous_write + 1);
+        gap_length.push_back(cycle - previous_write - 1);
+      end
+      previous_write = cycle;
+    end
+  end
+
+  // Start batches first to last with one CAPACITY and one BATCH_SIZE write and STARTs in consecutive frames
+  task automatic start_batches_together(int first, int last);
+    logic [31:0] reply;
+    for (int batch = first + 1; batch <= last; batch++) begin
+      if (capacity_write(batch) != capacity_write(first) || size_write(batch) != size_write(first)) begin
+        fail_now($sformatf("batch %0d does not share CAPACITY and BATCH_SIZE with batch %0d", batch, first));
+      end
+    end
+    ring_send(frame_of(1'b1, SPINE, CAPACITY, capacity_write(first)));
+    ring_send(frame_of(1'b1, SPINE, BATCH_SIZE, size_write(first)));
+    for (int batch = first; batch <= last; batch++) begin
+      started.push_back(batch);
+      ring_send(frame_of(1'b1, SPINE, CONTROL, START));
+    end
+    repeat (last - first + 3) ring_receive(reply);
+    for (int batch = first; batch <= last; batch++) begin
+      note($sformatf("batch %0d: started, CAPACITY %0d, BATCH_SIZE %0d, %0d kept keys", batch, capacity_of(batch),
+                     size_of(batch), kept_count(batch)));
+    end
+  endtask
+
+  task automatic run_dropped_runs();
+    string layouts [DROPPED_LAYOUTS] = '{
+      "a, tile 3 all expert 63",
+      "a with expert 0 in tile 0",
+      "a with expert 31 in tile 1 (control)",
+      "b, tiles 0 and 1 all expert 20 and 21",
+      "c, tiles 0, 1 and 2 all expert 20, 21 and 22"
+    };
+    int first;
+    longint beats;
+    longint span;
+    longint rate_tenths;
+    string gaps;
+    latency_min = 32;
+    latency_max = 32;
+    gap_percent = 0;
+    if (batch_count != DROPPED_LAYOUTS * DROPPED_BATCHES) begin
+      fail_now($sformatf("dropped_runs needs %0d batches, the case has %0d", DROPPED_LAYOUTS * DROPPED_BATCHES,
+                         batch_count));
+    end
+    note("runs of dropped keys: four batches of 4,096 keys back to back for each layout, read latency 32");
+    track_gaps = 1'b1;
+    for (int layout = 0; layout < DROPPED_LAYOUTS; layout++) begin
+      first = DROPPED_BATCHES * layout;
+      note($sformatf("dropped_runs case %s: batches %0d to %0d", layouts[layout], first, first + DROPPED_BATCHES - 1));
+
+      // Each measured batch keeps more than the sort can cover, so it must be written at one beat per cycle
+      for (int batch = first + 1; batch <= first + 2; batch++) begin
+        if (4 * kept_count(batch) < SORT_BOUND) begin
+          fail_now($sformatf("batch %0d keeps %0d keys, too few to hold the write rate", batch, kept_count(batch)));
+        end
+      end
+      start_batches_together(first, first + DROPPED_BATCHES - 1);
+      wait_done();
+
+      // Count the beats from the second batch's first write to the third's last
+      beats = longint'(write_beats[first + 1]) + longint'(write_beats[first + 2]);
+      span = last_write_cycle[first + 2] - first_write_cycle[first + 1] + 1;
+      rate_tenths = beats * 10000 / span;
+      gaps = "";
+      foreach (gap_first[i]) begin
+        if (gap_first[i] > first_write_cycle[first + 1] && gap_first[i] < last_write_cycle[first + 2]) begin
+          gaps = {gaps, $sformatf(" %0d at cycle %0d,", gap_length[i], gap_first[i])};
+        end
+      end
+      note($sformatf("dropped_runs case %s: row_beats_per_kcycle %0d.%0d, %0d beats in cycles %0d to %0d, %0d without a write%s",
+                     layouts[layout], rate_tenths / 10, rate_tenths % 10, beats, first_write_cycle[first + 1],
+                     last_write_cycle[first + 2], span - beats, gaps == "" ? "" : {":", gaps.substr(0, gaps.len() - 2)}));
+      if (beats < span) begin
+        fail($sformatf("dropped_runs case %s: row_beats_per_kcycle %0d.%0d, below 1,000 (%0d write-free cycles)",
+                       layouts[layout], rate_tenths / 10, rate_tenths % 10, span - beats));
+      end
+      gap_first.delete();
+      gap_length.delete();
+    end
+    check_status(4, 0, 0, DROPPED_LAYOUTS * DROPPED_BATCHES);
+  endtask
+
   // Check every tile idle, ready and counting the batches taken since the clk reset
   task automatic check_tiles_idle();
     logic [15:0] value;
@@ -1525,6 +1626,7 @@ module edp_slice_tb;
       "corners": run_corners();
       "registers": run_registers();
       "pad_keys": run_pad_keys();
+      "dropped_runs": run_dropped_runs();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

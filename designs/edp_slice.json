@@ -88,7 +88,8 @@
       "+test=corners",
       "+test=registers",
       "+test=pad_keys",
-      "+test=dropped_runs"
+      "+test=dropped_runs",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/interface.rst",

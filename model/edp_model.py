@@ -543,6 +543,14 @@ def case_dropped_runs():
     return "runs of dropped keys at CAPACITY 16, four batches of 4,096 keys for each layout (%s)" % names, batches
 
 
+def case_status_reset():
+    rng = SplitMix(1012)
+    all_experts = list(range(EXPERTS))
+    batches = [Batch(uniform_keys(rng, 32, all_experts), 64)]
+    batches += [Batch(uniform_keys(rng, 16, all_experts), 64) for _ in range(3)]
+    return "a 32-key batch before clk resets, and three 16-key batches before ring resets", batches
+
+
 CASES = {
     "workload": case_workload,
     "sort_time": case_sort_time,
@@ -555,6 +563,7 @@ CASES = {
     "registers": case_registers,
     "pad_keys": case_pad_keys,
     "dropped_runs": case_dropped_runs,
+    "status_reset": case_status_reset,
 }
 
 

@@ -154,7 +154,9 @@ module edp_slice_tb;
   logic [31:0] ring_send_queue [$];
   logic [31:0] ring_replies [$];
   realtime     ring_reply_entered [$];
+  realtime     ring_reply_left [$];
   realtime     reply_entered = 0.0;
+  realtime     reply_left = 0.0;
 
   // Run state
   string  test_name;
@@ -695,6 +697,7 @@ module edp_slice_tb;
     end
     ring_replies.push_back(ring_out_data);
     ring_reply_entered.push_back(entry.entered);
+    ring_reply_left.push_back($realtime);
   endtask
 
   task automatic drive_ring();
@@ -790,6 +793,7 @@ module edp_slice_tb;
     end
     reply = ring_replies.pop_front();
     reply_entered = ring_reply_entered.pop_front();
+    reply_left = ring_reply_left.pop_front();
   endtask
 
   task automatic ring_write(int node, int register, int data);
@@ -908,6 +912,7 @@ module edp_slice_tb;
     @(posedge ring_clk);
     ring_replies.delete();
     ring_reply_entered.delete();
+    ring_reply_left.delete();
     note($sformatf("ring reset released after %0d edges, a frame enters in cycle %0d", edges, enter_cycle));
   endtask
 
@@ -930,6 +935,7 @@ module edp_slice_tb;
       served = ring_optional_served;
       ring_replies.delete();
       ring_reply_entered.delete();
+      ring_reply_left.delete();
       if (ring_pending.size() > 0 && !ring_pending[0].optional) begin
         fail($sformatf("the write entering in cycle %0d after the ring reset never returned", enter));
       end else if (ring_pending.size() == 0 && enter >= RING_RESTART) begin
@@ -1573,6 +1579,193 @@ module edp_slice_tb;
     check_status(4, 0, 0, DROPPED_LAYOUTS * DROPPED_BATCHES);
   endtask
 
+  // STATUS and TILE_STATUS around either reset
+
+  localparam int STATUS_RESET_CYCLES = 300;
+  localparam int STATUS_CLK_TRIALS = 4;
+  localparam int STATUS_CLK_READS = 35;
+  localparam int STATUS_RING_READS = 30;
+
+  // Read i of a sweep: STATUS and then the four TILE_STATUS registers, in turn
+  function automatic logic [31:0] status_read_frame(int index);
+    if (index % 5 == 0) begin
+      return frame_of(1'b0, SPINE, STATUS, 0);
+    end
+    return frame_of(1'b0, index % 5, TILE_STATUS, 0);
+  endfunction
+
+  function automatic string status_register_name(int index);
+    if (index % 5 == 0) begin
+      return "STATUS";
+    end
+    return $sformatf("TILE_STATUS of tile %0d", index % 5 - 1);
+  endfunction
+
+  // Run the 32-key batch, then hold rst_n low for 300 clk cycles with reads entering in every ring cycle
+  task automatic status_clk_reset_trial(int trial);
+    logic [31:0] reply;
+    logic [15:0] value;
+    realtime fall;
+    realtime rise;
+    realtime limit;
+    realtime entry;
+    bit judged;
+    bit good;
+    string expected;
+    int judged_count;
+    int bad_count;
+    string first_bad;
+    note($sformatf("status_reset part 1, trial %0d: a 32-key batch, then rst_n low for %0d clk cycles", trial,
+                   STATUS_RESET_CYCLES));
+    start_batch(0);
+    wait_done();
+    check_status(4, 0, 0, 1);
+    check_tiles_idle();
+    wait_cycles($urandom_range(63, 0));
+
+    // Assert the reset between edges and send the reads behind it
+    @(negedge clk);
+    rst_n = 1'b0;
+    fall = $realtime;
+    for (int i = 0; i < STATUS_CLK_READS; i++) begin
+      ring_send(status_read_frame(i));
+    end
+    repeat (STATUS_RESET_CYCLES - 1) @(negedge clk);
+    release_clk_reset = 1'b1;
+    @(posedge clk);
+    rise = $realtime;
+
+    // A read whose frame enters later than 64 clk cycles plus three ring_clk cycles after the fall is
+    // served later still, so its sample was taken in the reset. One that may be served after the
+    // release may show a tile's BATCH_READY again.
+    limit = fall + 64.0 * period_ns + 3.0 * RING_PERIOD_NS;
+    judged_count = 0;
+    bad_count = 0;
+    first_bad = "";
+    for (int i = 0; i < STATUS_CLK_READS; i++) begin
+      ring_receive(reply);
+      value = reply[15:0];
+      entry = reply_entered + RING_PERIOD_NS;
+      judged = entry >= limit;
+      if (i % 5 == 0) begin
+        good = judged ? value == 16'h0004 : value == 16'h0004 || value == 16'h0104;
+        expected = judged ? "0004" : "0104 or 0004";
+      end else if (judged && reply_left <= rise) begin
+        good = value == 16'h0000;
+        expected = "0000";
+      end else if (judged) begin
+        good = value == 16'h0000 || value == 16'h0004;
+        expected = "0000, or 0004 if served after the release";
+      end else begin
+        good = value == 16'h0000 || value == 16'h0104;
+        expected = "0104 or 0000";
+      end
+      if (judged) begin
+        judged_count++;
+      end
+      if (!good) begin
+        bad_count++;
+        note($sformatf("  %s read entering %0.1f ns (%0d clk cycles) after rst_n fell returned %h, expected %s",
+                       status_register_name(i), entry - fall, int'((entry - fall) / period_ns), value, expected));
+        if (first_bad == "") begin
+          first_bad = $sformatf("%s read entering %0d clk cycles after rst_n fell (%0.1f ns, %0d clk cycles before the release) returned %h, expected %s",
+                                status_register_name(i), int'((entry - fall) / period_ns), entry - fall,
+                                int'((rise - entry) / period_ns), value, expected);
+        end
+      end
+    end
+    note($sformatf("status_reset part 1, trial %0d: %0d reads, %0d entering %0.1f ns or more after rst_n fell, %0d wrong",
+                   trial, STATUS_CLK_READS, judged_count, limit - fall, bad_count));
+    if (bad_count > 0) begin
+      fail($sformatf("clk reset trial %0d: %0d of %0d reads wrong; first: %s", trial, bad_count, STATUS_CLK_READS,
+                     first_bad));
+    end
+
+    // Both registers show the reset values once the reset is over
+    wait_cycles(GUARD_CYCLES);
+    check_status(4, 0, 0, 0);
+    check_tiles_idle();
+  endtask
+
+  // Reset the ring and read STATUS and TILE_STATUS in every ring cycle from the eighth after the release
+  // Each of five sweeps starts the rotation of the five registers at another one, so every register
+  // is read in every ring cycle from the eighth to the twelfth after some release.
+  task automatic status_ring_reset_trial(int edges, int ratio);
+    logic [31:0] reply;
+    logic [15:0] value;
+    realtime release_edge;
+    int edge_number;
+    int bad_count;
+    int last_bad;
+    string first_bad;
+    bad_count = 0;
+    last_bad = 0;
+    first_bad = "";
+    for (int offset = 0; offset < 5; offset++) begin
+      wait_ring_cycles($urandom_range(24, 0));
+      ring_reset(edges, status_read_frame(offset), RING_RESTART);
+      release_edge = $realtime;
+      for (int i = 1; i < STATUS_RING_READS; i++) begin
+        ring_send(status_read_frame(offset + i));
+      end
+      for (int i = 0; i < STATUS_RING_READS; i++) begin
+        ring_receive(reply);
+        value = reply[15:0];
+
+        // Edge 1 is the first rising ring_clk edge with ring_rst_n high
+        edge_number = int'((reply_entered + RING_PERIOD_NS - release_edge) / RING_PERIOD_NS);
+        if (value != 16'h0304) begin
+          bad_count++;
+          last_bad = edge_number > last_bad ? edge_number : last_bad;
+          note($sformatf("  %s read entering at ring edge %0d after the release returned %h, expected 0304",
+                         status_register_name(offset + i), edge_number, value));
+          if (first_bad == "") begin
+            first_bad = $sformatf("%s read entering at ring edge %0d after the release returned %h, expected 0304",
+                                  status_register_name(offset + i), edge_number, value);
+          end
+        end
+      end
+    end
+    note($sformatf("status_reset part 2: ring reset of %0d edges, clk period 1/%0d of ring_clk, 5 sweeps of %0d reads from ring edge %0d, %0d wrong%s",
+                   edges, ratio, STATUS_RING_READS, RING_RESTART, bad_count,
+                   bad_count > 0 ? $sformatf(", the last at ring edge %0d", last_bad) : ""));
+    if (bad_count > 0) begin
+      fail($sformatf("ring reset of %0d edges at clk 1/%0d of ring_clk: %0d of %0d reads wrong, up to ring edge %0d; first: %s",
+                     edges, ratio, bad_count, 5 * STATUS_RING_READS, last_bad, first_bad));
+    end
+  endtask
+
+  task automatic run_status_reset();
+    latency_min = 1;
+    latency_max = 32;
+    gap_percent = 0;
+
+    // Part 1: clk resets alone, with reads through the ring while rst_n is low
+    for (int trial = 0; trial < STATUS_CLK_TRIALS; trial++) begin
+      status_clk_reset_trial(trial);
+    end
+
+    // Part 2: ring resets alone with clk slowed to a quarter to a sixth of ring_clk
+    for (int ratio = 4; ratio <= 6; ratio++) begin
+      @(negedge clk);
+      period_ns = RING_PERIOD_NS / real'(ratio);
+      wait_cycles(20);
+      note($sformatf("status_reset part 2: clk period %0.4f ns, 1/%0d of ring_clk", period_ns, ratio));
+      if (ratio == 4) begin
+        for (int batch = 1; batch <= 3; batch++) begin
+          start_batch(batch);
+        end
+        wait_done();
+        check_status(4, 0, 0, 3);
+        check_tiles_idle();
+      end
+      for (int edges = 1; edges <= 4; edges++) begin
+        status_ring_reset_trial(edges, ratio);
+      end
+    end
+    check_status(4, 0, 0, 3);
+  endtask
+
   // Check every tile idle, ready and counting the batches taken since the clk reset
   task automatic check_tiles_idle();
     logic [15:0] value;
@@ -1627,6 +1820,7 @@ module edp_slice_tb;
       "registers": run_registers();
       "pad_keys": run_pad_keys();
       "dropped_runs": run_dropped_runs();
+      "status_reset": run_status_reset();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -87,7 +87,9 @@
       "+test=hot_expert",
       "+test=corners",
       "+test=registers",
-      "+test=pad_keys"
+      "+test=pad_keys",
+      "+test=dropped_runs",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -511,10 +511,30 @@ DROPPED_LAYOUTS = [
     ("c", "tiles 0, 1 and 2 all expert %d, %d and %d" % (DROPPED_X, DROPPED_X + 1, DROPPED_X + 2),
      [(DROPPED_X, []), (DROPPED_X + 1, []), (DROPPED_X + 2, []),
       (None, [DROPPED_X, DROPPED_X + 1, DROPPED_X + 2])]),
+    ("d", "every expert full at CAPACITY 9, its surplus in all four tiles", None),
 ]
 
 
+def spread_batch(rng):
+    """64 keys of each expert at CAPACITY 9, so that 576 are kept
+
+    Tiles 1 to 3 carry 16 keys of each expert at high priority and tile 0 its
+    16 lowest, so that each expert fills from three tiles at once and every
+    tile still holds keys of it to drop.
+    """
+    shares = []
+    for tile in range(TILES):
+        priorities = DROPPED_LOW if tile == 0 else DROPPED_HIGH
+        share = [make_key(expert, rng.between(*priorities), rng.below(2048), rng.below(2))
+                 for expert in range(EXPERTS) for _ in range(16)]
+        rng.shuffle(share)
+        shares.append(share)
+    return Batch(interleave(shares), 9)
+
+
 def dropped_batch(rng, layout):
+    if layout is None:
+        return spread_batch(rng)
     hot = set()
     for whole, sprinkled in layout:
         if whole is not None:
@@ -540,7 +560,7 @@ def case_dropped_runs():
         for _ in range(4):
             batches.append(dropped_batch(rng, layout))
     names = "; ".join("%s: %s" % (name, text) for name, text, _ in DROPPED_LAYOUTS)
-    return "runs of dropped keys at CAPACITY 16, four batches of 4,096 keys for each layout (%s)" % names, batches
+    return "runs of dropped keys, four batches of 4,096 keys for each layout, at CAPACITY 16 unless named (%s)" % names, batches
 
 
 def case_status_reset():

@@ -1481,7 +1481,7 @@ module edp_slice_tb;
   // Runs of dropped keys where whole tile shares of one expert meet
 
   // Layouts of the dropped_runs case, four batches each, in the model's order
-  localparam int DROPPED_LAYOUTS = 5;
+  localparam int DROPPED_LAYOUTS = 6;
   localparam int DROPPED_BATCHES = 4;
 
   // Write-free stretches between writes, for the report of dropped_runs
@@ -1527,7 +1527,8 @@ module edp_slice_tb;
       "a with expert 0 in tile 0",
       "a with expert 31 in tile 1 (control)",
       "b, tiles 0 and 1 all expert 20 and 21",
-      "c, tiles 0, 1 and 2 all expert 20, 21 and 22"
+      "c, tiles 0, 1 and 2 all expert 20, 21 and 22",
+      "d, every expert full at CAPACITY 9 with its surplus in all four tiles"
     };
     int first;
     longint beats;

@@ -9,6 +9,7 @@
     "rtl/tile_compare_exchange.sv",
     "rtl/tile_data_register.sv",
     "rtl/tile_drain.sv",
+    "rtl/tile_expert_blocks.sv",
     "rtl/tile_group_sorter.sv",
     "rtl/tile_job_sequence.sv",
     "rtl/tile_memory_port.sv",

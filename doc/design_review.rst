@@ -11,7 +11,9 @@ Row DR-19 came from the routed top and changed the plan's pin placement.
 Rows DR-20 to DR-31 came from a review of that change by a reviewer who had
 only the requirements, the specification and the integration notes, and who
 read figures from the routed top of run top-route-14 where the documents gave
-none. Each row gives what was checked and how it was answered.
+none. Each row gives what was checked and how it was answered. Rows DR-32 to
+DR-34 came from simulation at the slice's ports of the laid-out design, and
+changed its RTL.
 
 Serious marks a wrong result, a hang, or a rate or budget that the plan could
 not meet in ordinary operation. Moderate marks a rate or margin lost in a
@@ -206,9 +208,9 @@ that covers each row. The run records in ``runs/`` give the figures.
        304 cycles pass without a kept key against 256 cycles of queued
        writes.
      - When the ranker fills an expert it tells every tile to skip that
-       expert's remaining keys at four per cycle. The kept queue holds 80
-       keys, 320 cycles of writes, against the longest skip of 256 cycles
-       plus the signal's round trip.
+       expert's remaining keys, and the spine drops those already queued.
+       Specification of ILFRACOMBE-EDP, section Kept queue, bounds the
+       stretch without a kept key, as DR-32 gives.
      - bench run test=hot_expert
    * - DR-19
      - moderate
@@ -322,3 +324,40 @@ that covers each row. The run records in ``runs/`` give the figures.
        assertion. The notes tell you to reset neighbours with the slice or
        ignore these outputs in that cycle.
      - Integration notes, section Resets
+   * - DR-32
+     - serious
+     - Whole tile shares of one expert skipped at four keys per cycle meet at
+       batch ends and follow one another. A tile reaches its share only once
+       the merge has passed the expert before it, and the ranker takes no key
+       while it gives a batch's counts. At CAPACITY 16, three such shares in
+       tiles 0 to 2 wrote 902 beats per 1,000 cycles, two wrote 958, and one
+       next to a batch end 996.5. At CAPACITY 9 with every expert's surplus
+       spread over the tiles, 25 or more keys of each full expert passed the
+       ranker one by one, and the rate was 932.
+     - The tile jumps over every block of four rows that holds only an expert
+       it leaves out, so a whole share costs a few cycles. Each tile stream's
+       queue in the spine drops the full expert's keys at its head, in all
+       four queues at once. Specification of ILFRACOMBE-EDP, section Kept
+       queue, derives the longest stretch without a kept key, about 100
+       cycles against 296 cycles of queued writes.
+     - bench run test=dropped_runs, cases a to d
+   * - DR-33
+     - moderate
+     - While ``rst_n`` was low, the status crossing cleared its held word to
+       0 and stopped sampling. STATUS and TILE_STATUS then read either the
+       sample from before the reset, for as long as the reset lasted, or
+       0x0000, which gives FREE 0.
+     - The crossing keeps its word during the clk reset and sends a flag
+       beside it that holds the ring side at the register's reset value
+       (STATUS 0x0004, TILE_STATUS 0) until the first sample after the reset.
+     - bench run test=status_reset, part 1
+   * - DR-34
+     - moderate
+     - ``ring_rst_n`` cleared the ring side's copy of STATUS and TILE_STATUS,
+       which came back only with the next sample, up to 64 clk cycles and the
+       synchroniser later. At 4 to 6 clk periods per ``ring_clk`` cycle, reads
+       served in the eighth ring cycle after the release and later returned
+       0x0000 for up to 15 ring cycles.
+     - The ring reset leaves the copy alone, because the status belongs to
+       the clk domain.
+     - bench run test=status_reset, part 2

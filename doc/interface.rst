@@ -147,13 +147,15 @@ while kept keys wait to be gathered. The bench measures this as write beats per
 the third (``row_beats_per_kcycle``), which must be at least 1,000 at the
 largest read latency.
 
-A run of dropped keys costs no write cycles as long as the kept queue is not
-empty. The ranker tells the tiles when an expert is full, and the tiles then
-skip that expert's remaining keys at four per cycle. The kept queue of 80 keys
-covers 320 cycles of writes, which is more than the longest such skip (256
-cycles for 1,024 keys) plus the signal's round trip. A batch that keeps
-fewer than ``(7 * 1024 / W + 512) / 4`` keys (576 at W = 4) is gathered faster
-than the next can be sorted, so the write rate then follows the sort rate.
+Dropped keys cost no write cycles as long as the kept queue is not empty.
+When an expert is full, the slice drops its keys still queued from all four
+tiles at once, and the tiles pass the rest of that expert's keys in their
+shares within a few cycles. In a batch that keeps at least 576 keys, no
+stretch without a kept key outlasts the writes that the kept queue holds,
+batch ends included. Specification of ILFRACOMBE-EDP, section Kept queue,
+derives the bound. A batch that keeps fewer than ``(7 * 1024 / W + 512) / 4``
+keys (576 at W = 4) is gathered faster than the next can be sorted, so the
+write rate then follows the sort rate.
 
 Register ring
 -------------
@@ -271,6 +273,13 @@ values: FREE to 4, and START_LOST, BUSY and DONE_COUNT to 0. Each tile's
 TILE_STATUS returns to its reset value, so its count of sorted batches,
 SORTED_COUNT, restarts at 0.
 
+A read of STATUS served while ``rst_n`` is low gives 0x0004, and a read of
+TILE_STATUS gives 0, once three ``ring_clk`` cycles have passed since
+``rst_n`` fell. Before that it may still give the sample from before the
+reset. Both registers keep their reset values until the first sample after
+the reset, 64 clk cycles after ``rst_n`` rises, and follow the clk domain
+again once that sample has crossed.
+
 A beat that answers a request from before the reset is never written. The
 64-cycle guard is longer than the 34-cycle round trip of a request, so every
 such beat arrives while no request is outstanding and is dropped.
@@ -288,7 +297,9 @@ high as edge 1, a frame taken at edges 1 to 7 is dropped and one taken at edge
 8 or later is served. Frames inside the ring are lost. CAPACITY and
 BATCH_SIZE return to their reset values. A START not yet taken by the clk
 domain is lost, and a reset never starts a batch by itself. Batches already
-started, and queued descriptors, go on.
+started, and queued descriptors, go on. STATUS and TILE_STATUS belong to the
+clk domain, so a read served after the release gives the clk domain's sample
+as before the reset.
 
 Where requests meet
 -------------------

@@ -180,8 +180,13 @@ The tile is about 22,000 cells and three SRAMs.
      - Unpacks the drain SRAM to one key per cycle. Skips, at up to four keys
        per cycle, every key whose rank within its expert in this share is
        ``key_capacity`` or more, every pad key, and every key of an expert
-       that the spine has reported full. Ends each batch with a keyless
+       that the spine has reported full. Once it leaves out the whole last
+       row of a block of four rows, it jumps over every following block that
+       holds only that row's expert. Ends each batch with a keyless
        ``sort_end`` transfer.
+   * - Expert blocks
+     - Marks, as each row is written, every block of four rows whose keys all
+       have the expert of the last key before it, for each SRAM.
    * - Ring node
      - Serves TILE_STATUS and passes other frames on.
 
@@ -221,7 +226,9 @@ has no macros.
    * - Stream merge
      - Merges the four tile streams, one key per cycle, in a two-level tree
        of two-way mergers with skid buffers. It holds each stream that has
-       sent ``sort_end`` until all four have, so batches never mix.
+       sent ``sort_end`` until all four have, so batches never mix. Each
+       stream's queue drops, one per cycle, every key at its head of the
+       expert that the ranker reports full in the batch being ranked.
    * - Ranker
      - Restores the priority field, counts the rank within each expert, drops
        every key of rank CAPACITY or more, computes the slot and emits the 64
@@ -245,7 +252,8 @@ has no macros.
      - Serves CAPACITY, BATCH_SIZE, CONTROL and STATUS. A start crosses as a
        toggle with its descriptor held beside it. STATUS and TILE_STATUS are
        sampled in the clk domain every 64 cycles and cross as a held word
-       with a toggle.
+       with a toggle. A flag crosses beside them that holds the ring side at
+       the reset value from a clk reset until the first sample after it.
    * - Reset synchronisers
      - One for each clock domain. The tiles receive registered synchronous
        resets.
@@ -268,13 +276,50 @@ Kept queue
 ~~~~~~~~~~
 
 While kept keys reach the kept queue faster than one per four cycles, the
-queue fills, because each kept key takes four write cycles. A run of keys
-that are dropped or skipped then empties it. The longest such run is a tile
-skipping a whole share of one expert, 1,024 keys at four per cycle, which is
-256 cycles. The 80 entries hold 80 x 4 = 320 cycles of writes. The remaining
-64 cycles must cover the round trip of the skip signal, from the ranker to
-the tile's drain and back through the keys already in flight. The bench's
-hot-expert runs measure the result.
+queue fills, because each kept key takes four write cycles. A stretch in which
+the ranker keeps no key then empties it. The 80 entries hold 320 cycles of
+writes, and the ranker stops taking keys at 74, so a stretch that starts with
+the queue full has at least 296 cycles of writes behind it.
+
+Inside a batch a stretch begins when an expert reaches CAPACITY. It ends when
+the first key of the next expert reaches the ranker, because that key has rank
+0 and is always kept. In between, three things happen at the same time.
+
+* The ranker raises the skip. From the next cycle each tile stream's queue in
+  the spine drops the full expert's key at its head, one per cycle in all four
+  queues, so the keys already queued do not pass the ranker one by one.
+* The skip reaches each tile's drain two cycles later, and the tile stops
+  sending that expert. Its keys already in flight are dropped in the spine's
+  queue.
+* Each tile passes the rest of the expert's run in its share. The drain leaves
+  out one row of four keys per cycle until it has left out the last row of a
+  block of four rows. It then jumps over every following block that holds only
+  that expert, as the expert blocks recorded when the rows were written. A run
+  of any length, up to a whole share of 1,024 keys, costs at most the rows to
+  the end of its block, three cycles to find and apply the jump, and the rows
+  already read.
+
+Tiles pass their runs of one expert together, and the next expert's first key
+ends the stretch, so runs of different experts in different tiles no longer
+add up. That key then needs the path from the tile's drain through the pin
+registers, the spine's queue, both merge levels and the ranker. A stretch
+inside a batch therefore lasts about 25 cycles, and the longest in any bench
+run is 24.
+
+At a batch end the ranker takes no key until it has given the 64 kept counts.
+A stretch that reaches the end of a batch lasts until the counts are out and
+the next batch's first key has reached the ranker, at most about 100 cycles
+with the last expert's own stretch. The bench's longest is 71 cycles.
+
+Stretches cannot add up across experts either. Each expert that fills gives
+CAPACITY kept keys, which take 4 x CAPACITY write cycles, and costs CAPACITY
+cycles for those keys and at most about 25 for its stretch. A batch that keeps
+at least 576 keys has a CAPACITY of at least 9, because there are 64 experts,
+and 36 write cycles then cover 9 + 25 = 34 cycles. Every full expert thus
+leaves the queue no emptier than it found it. Over every batch that keeps at
+least 576 keys, batch ends included, the longest stretch without a kept key is
+about 100 cycles against the 296 cycles of queued writes. The bench runs
+dropped_runs and hot_expert measure the result.
 
 Reset guard
 ~~~~~~~~~~~

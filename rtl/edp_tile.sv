@@ -255,6 +255,7 @@ module edp_tile #(
   logic [2:0]       drain_select;
   logic [7:0]       drain_address;
   logic             draining;
+  logic [2:0][63:0] continued;
 
   tile_drain u_drain (
     .clk             (clk),
@@ -269,6 +270,7 @@ module edp_tile #(
     .read_select     (drain_select),
     .read_address    (drain_address),
     .read_rows       (memory_rows),
+    .continued       (continued),
     .skip_valid      (skip_valid),
     .skip_expert     (skip_expert),
     .skip_batch      (skip_batch),
@@ -369,6 +371,17 @@ module edp_tile #(
     .address    (memory_address[2]),
     .write_data (write_data),
     .read_data  (memory_rows[2])
+  );
+
+  // Note the blocks of rows that continue one expert
+  tile_expert_blocks u_blocks (
+    .clk            (clk),
+    .reset          (reset),
+    .memory_enable  (memory_enable),
+    .memory_write   (memory_write),
+    .memory_address (memory_address),
+    .write_data     (write_data),
+    .continued      (continued)
   );
 
   // Serve TILE_STATUS on the ring

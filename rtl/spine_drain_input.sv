@@ -44,7 +44,10 @@ module spine_drain_input (
   end
 
   // Queue the transfers
-  logic [3:0] count;
+  logic [3:0]  count;
+  logic        queue_valid;
+  logic [32:0] queue_head;
+  logic        discard;
 
   spine_stream_queue #(
     .WIDTH   (33),
@@ -55,11 +58,30 @@ module spine_drain_input (
     .scan_en    (scan_en),
     .push       (receive_valid),
     .push_data  ({receive_end, receive_key}),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head       (head),
+    .pop        (pop | discard),
+    .head_valid (queue_valid),
+    .head       (queue_head),
     .count      (count)
   );
+
+  // Count the batch ends that have left the queue
+  logic [2:0] popped_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      popped_count <= '0;
+    end else if (pop & queue_head[32]) begin
+      popped_count <= popped_count + 3'd1;
+    end
+  end
+
+  // Drop each queued key of the expert that the ranker reports full, one per cycle in every tile's queue.
+  // The ranker would drop it too, and the four queues then clear in parallel instead of through the
+  // merge at one key per cycle. A key counts only while its batch is the one being ranked.
+  assign discard = queue_valid & ~queue_head[32] & skip_valid & (queue_head[31:26] == skip_expert)
+                 & (popped_count == ranked_count);
+  assign head_valid = queue_valid & ~discard;
+  assign head = queue_head;
 
   // Count the batch ends that the tile has sent
   logic       tile_end;

@@ -157,13 +157,13 @@ module spine_ring (
   logic [15:0] ring_status;
 
   edp_status_cross #(
-    .WIDTH (16)
+    .WIDTH       (16),
+    .RESET_VALUE (16'h0004)
   ) u_status_cross (
     .clk         (clk),
     .reset       (reset),
     .status      (status),
     .ring_clk    (ring_clk),
-    .ring_reset  (ring_reset),
     .ring_status (ring_status)
   );
 

@@ -15,6 +15,7 @@ module tile_drain #(
   output logic [2:0]            read_select,
   output logic [7:0]            read_address,
   input  logic [2:0][3:0][31:0] read_rows,
+  input  logic [2:0][63:0]      continued,
   input  logic                  skip_valid,
   input  logic [5:0]            skip_expert,
   input  logic                  skip_batch,
@@ -79,11 +80,27 @@ module tile_drain #(
   assign read_select = current_select;
   assign read_address = read_row[7:0];
 
+  logic       jump;
+  logic [8:0] jump_row;
+
   always_ff @(posedge clk) begin
     if (reset | take_next) begin
       read_row <= 9'd0;
+    end else if (jump) begin
+      read_row <= jump_row;
     end else if (read_issue) begin
       read_row <= read_row + 9'd1;
+    end
+  end
+
+  // Mark the rows of each batch read, so that a jump never moves a later batch
+  logic read_batch;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_batch <= 1'b0;
+    end else if (end_issue) begin
+      read_batch <= ~read_batch;
     end
   end
 
@@ -101,11 +118,15 @@ module tile_drain #(
   logic       token1_first;
   logic [2:0] token1_select;
   logic [8:0] token1_capacity;
+  logic [7:0] token1_row;
+  logic       token1_batch;
   logic       token2_valid;
   logic       token2_end;
   logic       token2_first;
   logic [2:0] token2_select;
   logic [8:0] token2_capacity;
+  logic [7:0] token2_row;
+  logic       token2_batch;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -122,10 +143,14 @@ module tile_drain #(
     token1_first <= read_row == 9'd0;
     token1_select <= current_select;
     token1_capacity <= current_capacity;
+    token1_row <= read_row[7:0];
+    token1_batch <= read_batch;
     token2_end <= token1_end;
     token2_first <= token1_first;
     token2_select <= token1_select;
     token2_capacity <= token1_capacity;
+    token2_row <= token1_row;
+    token2_batch <= token1_batch;
   end
 
   // Select the arriving row
@@ -144,6 +169,8 @@ module tile_drain #(
   logic [DEPTH-1:0]            head_pointer;
   logic [DEPTH-1:0][3:0][31:0] entry_rows;
   logic [DEPTH-1:0]            entry_end;
+  logic [DEPTH-1:0][7:0]       entry_row;
+  logic [DEPTH-1:0]            entry_batch;
   logic [DEPTH-1:0][3:0]       entry_mask;
   logic                        arrival_row_valid;
 
@@ -172,6 +199,8 @@ module tile_drain #(
     for (int i = 0; i < DEPTH; i++) begin
       if (token2_valid & write_pointer[i]) begin
         entry_end[i] <= token2_end;
+        entry_row[i] <= token2_row;
+        entry_batch[i] <= token2_batch;
       end
     end
   end
@@ -286,6 +315,84 @@ module tile_drain #(
       batch_parity <= ~batch_parity;
     end
   end
+
+  // Jump over the rest of an expert's run once a whole row of it is left out.
+  // The row's last key is left out, and so is every later key of its expert, by the tile's
+  // own capacity or by the spine's skip, so every block that continues that expert holds no
+  // key to send. A jump waits for the last row of a block, whose last key is the one that the
+  // next block continues, and moves the reads only forward within the batch still being read.
+  logic [7:0] head_index;
+  logic       head_batch;
+  logic       jump_request;
+
+  always_comb begin
+    head_index = '0;
+    head_batch = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_index = head_index | (entry_row[i] & {8{head_pointer[i]}});
+      head_batch = head_batch | (entry_batch[i] & head_pointer[i]);
+    end
+  end
+
+  assign jump_request = drop_row & (head_index[1:0] == 2'd3) & (head_batch == read_batch);
+
+  // Register the request
+  logic       request_valid;
+  logic [6:0] request_block;
+  logic       request_batch;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= jump_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_block <= {1'b0, head_index[7:2]} + 7'd1;
+    request_batch <= head_batch;
+  end
+
+  // Find the first block after the row that does not continue its expert
+  logic [63:0] continued_rows;
+  logic [63:0] open_blocks;
+  logic [6:0]  target_block;
+  logic [8:0]  target_row;
+
+  always_comb begin
+    continued_rows = '0;
+    for (int memory = 0; memory < 3; memory++) begin
+      continued_rows = continued_rows | (continued[memory] & {64{current_select[memory]}});
+    end
+    open_blocks = ~continued_rows & ~((64'd1 << request_block[5:0]) - 64'd1);
+    target_block = 7'd64;
+    for (int block = 63; block >= 0; block--) begin
+      if (open_blocks[block] && !request_block[6]) begin
+        target_block = 7'(block);
+      end
+    end
+    target_row = ({target_block, 2'd0} < current_rows) ? {target_block, 2'd0} : current_rows;
+  end
+
+  // Register the target and move the reads forward
+  logic       target_valid;
+  logic       target_batch;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      target_valid <= 1'b0;
+    end else begin
+      target_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    jump_row <= target_row;
+    target_batch <= request_batch;
+  end
+
+  assign jump = target_valid & (target_batch == read_batch) & current_valid & (jump_row > read_row);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin

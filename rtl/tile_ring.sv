@@ -21,7 +21,6 @@ module tile_ring (
     .reset       (reset),
     .status      (status),
     .ring_clk    (ring_clk),
-    .ring_reset  (ring_reset),
     .ring_status (ring_status)
   );
 

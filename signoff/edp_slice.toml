@@ -45,8 +45,8 @@ reason = "the flow swaps every flop for a scan flop and stitches the spine's seg
 # Clock-domain crossings of the spine
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spine.u_ring.control_toggle", "u_spine.u_ring.u_status_cross.toggle"]
-reason = "the toggles that mark a new control word from ring_clk and a new status sample from clk, each synchronised into the other clock"
+from = ["u_spine.u_ring.control_toggle", "u_spine.u_ring.u_status_cross.toggle", "u_spine.u_ring.u_status_cross.reset_flag"]
+reason = "the toggles that mark a new control word from ring_clk and a new status sample from clk, each synchronised into the other clock, and the flag that holds the status at its reset value from a clk reset until the first sample after it"
 
 [[crossing]]
 scheme = "reset"
@@ -69,7 +69,7 @@ reason = "the ring domain's reset, synchronised into clk so that the control cro
 scheme = "qualified"
 from = ["u_spine.u_ring.u_status_cross.held"]
 to = ["u_spine.u_ring.u_status_cross.ring_status"]
-reason = "the held status word, captured in ring_clk on the synchronised toggle's edge and still for 64 clk cycles"
+reason = "the held status word, captured in ring_clk on the synchronised toggle's edge or the reset flag's fall, and still for 64 clk cycles"
 
 [[crossing]]
 scheme = "qualified"

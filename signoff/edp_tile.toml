@@ -48,14 +48,14 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains from
 # Clock-domain crossings of the status sample
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_status_cross.toggle"]
-reason = "the toggle that marks a new status sample, synchronised into ring_clk"
+from = ["u_ring.u_status_cross.toggle", "u_ring.u_status_cross.reset_flag"]
+reason = "the toggle that marks a new status sample, and the flag that holds the status at its reset value from a clk reset until the first sample after it, each synchronised into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_status_cross.held"]
 to = ["u_ring.u_status_cross.ring_status"]
-reason = "the held status word, captured on the synchronised toggle's edge and still for 64 clk cycles"
+reason = "the held status word, captured on the synchronised toggle's edge or the reset flag's fall, and still for 64 clk cycles"
 
 # The tile has no reset synchroniser, so it reads no test_mode.
 [[allow]]

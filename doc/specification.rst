@@ -146,7 +146,8 @@ Design units
 Tile (``edp_tile``)
 ~~~~~~~~~~~~~~~~~~~
 
-The tile is about 22,000 cells and three SRAMs.
+The tile was planned at about 22,000 cells and came to about 24,300 after
+synthesis, with 3,322 um² of cell area. It holds three SRAMs.
 
 .. list-table::
    :header-rows: 1

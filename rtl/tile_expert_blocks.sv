@@ -27,9 +27,7 @@ module tile_expert_blocks (
     row_address <= memory_address[0] & {8{memory_write[0]}}
                  | memory_address[1] & {8{memory_write[1]}}
                  | memory_address[2] & {8{memory_write[2]}};
-    for (int i = 0; i < 4; i++) begin
-      row_experts[i] <= write_data[i][31:26];
-    end
+    row_experts <= {write_data[3][31:26], write_data[2][31:26], write_data[1][31:26], write_data[0][31:26]};
   end
 
   // Mark a block of four rows whose every key has the expert of the last key before it.

@@ -274,10 +274,10 @@ TILE_STATUS returns to its reset value, so its count of sorted batches,
 SORTED_COUNT, restarts at 0.
 
 A read of STATUS served while ``rst_n`` is low gives 0x0004, and a read of
-TILE_STATUS gives 0, once three ``ring_clk`` cycles have passed since
+TILE_STATUS gives 0, once four ``ring_clk`` cycles have passed since
 ``rst_n`` fell. Before that it may still give the sample from before the
 reset. Both registers keep their reset values until the first sample after
-the reset, 64 clk cycles after ``rst_n`` rises, and follow the clk domain
+the reset, about 64 clk cycles after ``rst_n`` rises, and follow the clk domain
 again once that sample has crossed.
 
 A beat that answers a request from before the reset is never written. The

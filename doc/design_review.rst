@@ -340,7 +340,7 @@ that covers each row. The run records in ``runs/`` give the figures.
        four queues at once. Specification of ILFRACOMBE-EDP, section Kept
        queue, derives the longest stretch without a kept key, about 100
        cycles against 296 cycles of queued writes.
-     - bench run test=dropped_runs, cases a to d
+     - bench run test=dropped_runs, cases a to e
    * - DR-33
      - moderate
      - While ``rst_n`` was low, the status crossing cleared its held word to

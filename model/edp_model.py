@@ -18,7 +18,7 @@ TABLE_BASE = 0x10
 TABLE_STRIDE = 0x10
 MAX_BATCHES = 32
 DATA_BASE = 0x400
-CASE_WORDS = 1 << 17
+CASE_WORDS = 1 << 18
 
 GENERATOR = "model/edp_model.py --write-cases tests/cases"
 
@@ -512,6 +512,7 @@ DROPPED_LAYOUTS = [
      [(DROPPED_X, []), (DROPPED_X + 1, []), (DROPPED_X + 2, []),
       (None, [DROPPED_X, DROPPED_X + 1, DROPPED_X + 2])]),
     ("d", "every expert full at CAPACITY 9, its surplus in all four tiles", None),
+    ("e", "tiles 0, 1 and 2 all expert 63", [(63, []), (63, []), (63, []), (None, [63])]),
 ]
 
 

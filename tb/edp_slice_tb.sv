@@ -18,7 +18,7 @@ module edp_slice_tb;
   localparam real RING_PERIOD_NS = 10.0;
 
   // Case file layout, as the model writes it
-  localparam int CASE_WORDS = 1 << 17;
+  localparam int CASE_WORDS = 1 << 18;
   localparam int TABLE_BASE = 'h10;
   localparam int TABLE_STRIDE = 'h10;
   localparam int MAX_BATCHES = 32;
@@ -1481,7 +1481,7 @@ module edp_slice_tb;
   // Runs of dropped keys where whole tile shares of one expert meet
 
   // Layouts of the dropped_runs case, four batches each, in the model's order
-  localparam int DROPPED_LAYOUTS = 6;
+  localparam int DROPPED_LAYOUTS = 7;
   localparam int DROPPED_BATCHES = 4;
 
   // Write-free stretches between writes, for the report of dropped_runs
@@ -1521,6 +1521,30 @@ module edp_slice_tb;
     end
   endtask
 
+  // Count the beats from one batch's first write to the next batch's last, and require one per cycle
+  task automatic check_write_window(string layout, int batch, string label);
+    longint beats;
+    longint span;
+    longint rate_tenths;
+    string gaps;
+    beats = longint'(write_beats[batch]) + longint'(write_beats[batch + 1]);
+    span = last_write_cycle[batch + 1] - first_write_cycle[batch] + 1;
+    rate_tenths = beats * 10000 / span;
+    gaps = "";
+    foreach (gap_first[i]) begin
+      if (gap_first[i] > first_write_cycle[batch] && gap_first[i] < last_write_cycle[batch + 1]) begin
+        gaps = {gaps, $sformatf(" %0d at cycle %0d,", gap_length[i], gap_first[i])};
+      end
+    end
+    note($sformatf("dropped_runs case %s: %s %0d.%0d, %0d beats in cycles %0d to %0d, %0d without a write%s",
+                   layout, label, rate_tenths / 10, rate_tenths % 10, beats, first_write_cycle[batch],
+                   last_write_cycle[batch + 1], span - beats, gaps == "" ? "" : {":", gaps.substr(0, gaps.len() - 2)}));
+    if (beats < span) begin
+      fail($sformatf("dropped_runs case %s: %s %0d.%0d, below 1,000 (%0d write-free cycles)", layout, label,
+                     rate_tenths / 10, rate_tenths % 10, span - beats));
+    end
+  endtask
+
   task automatic run_dropped_runs();
     string layouts [DROPPED_LAYOUTS] = '{
       "a, tile 3 all expert 63",
@@ -1528,13 +1552,10 @@ module edp_slice_tb;
       "a with expert 31 in tile 1 (control)",
       "b, tiles 0 and 1 all expert 20 and 21",
       "c, tiles 0, 1 and 2 all expert 20, 21 and 22",
-      "d, every expert full at CAPACITY 9 with its surplus in all four tiles"
+      "d, every expert full at CAPACITY 9 with its surplus in all four tiles",
+      "e, tiles 0, 1 and 2 all expert 63"
     };
     int first;
-    longint beats;
-    longint span;
-    longint rate_tenths;
-    string gaps;
     latency_min = 32;
     latency_max = 32;
     gap_percent = 0;
@@ -1549,7 +1570,7 @@ module edp_slice_tb;
       note($sformatf("dropped_runs case %s: batches %0d to %0d", layouts[layout], first, first + DROPPED_BATCHES - 1));
 
       // Each measured batch keeps more than the sort can cover, so it must be written at one beat per cycle
-      for (int batch = first + 1; batch <= first + 2; batch++) begin
+      for (int batch = first + 1; batch < first + DROPPED_BATCHES; batch++) begin
         if (4 * kept_count(batch) < SORT_BOUND) begin
           fail_now($sformatf("batch %0d keeps %0d keys, too few to hold the write rate", batch, kept_count(batch)));
         end
@@ -1557,23 +1578,11 @@ module edp_slice_tb;
       start_batches_together(first, first + DROPPED_BATCHES - 1);
       wait_done();
 
-      // Count the beats from the second batch's first write to the third's last
-      beats = longint'(write_beats[first + 1]) + longint'(write_beats[first + 2]);
-      span = last_write_cycle[first + 2] - first_write_cycle[first + 1] + 1;
-      rate_tenths = beats * 10000 / span;
-      gaps = "";
-      foreach (gap_first[i]) begin
-        if (gap_first[i] > first_write_cycle[first + 1] && gap_first[i] < last_write_cycle[first + 2]) begin
-          gaps = {gaps, $sformatf(" %0d at cycle %0d,", gap_length[i], gap_first[i])};
-        end
-      end
-      note($sformatf("dropped_runs case %s: row_beats_per_kcycle %0d.%0d, %0d beats in cycles %0d to %0d, %0d without a write%s",
-                     layouts[layout], rate_tenths / 10, rate_tenths % 10, beats, first_write_cycle[first + 1],
-                     last_write_cycle[first + 2], span - beats, gaps == "" ? "" : {":", gaps.substr(0, gaps.len() - 2)}));
-      if (beats < span) begin
-        fail($sformatf("dropped_runs case %s: row_beats_per_kcycle %0d.%0d, below 1,000 (%0d write-free cycles)",
-                       layouts[layout], rate_tenths / 10, rate_tenths % 10, span - beats));
-      end
+      // Measure the figure over the second and third batches, and the same rate over the third and fourth.
+      // A tile's sorted share sits in another SRAM in each batch, and only the batch end inside a
+      // window can cost writes, so the two windows judge the drain of two different SRAMs.
+      check_write_window(layouts[layout], first + 1, "row_beats_per_kcycle");
+      check_write_window(layouts[layout], first + 2, "rate over the third and fourth batches");
       gap_first.delete();
       gap_length.delete();
     end

@@ -410,6 +410,11 @@ def case_hot_expert():
     return "hot experts at CAPACITY 64, 128 and 256, a full expert across two batches, and a held drain", batches
 
 
+# Batches of the corners case after the first seven, each group run on its own
+CORNER_BLOCK_END_BATCHES = 8
+CORNER_PARTIAL_BLOCK_BATCHES = 3
+
+
 def case_corners():
     rng = SplitMix(1008)
     batches = [
@@ -431,7 +436,30 @@ def case_corners():
         rng.shuffle(share)
         shares.append(share)
     batches.append(Batch(interleave(shares), 4))
-    return "CAPACITY 1 and 256, one expert, key gaps, experts one bit apart, and varied read latency", batches
+
+    # End a dropped run at row 51, the last row of block 12, with kept keys from row 52
+    # Tile t holds 208 keys of expert t and 4 keys of each of 12 later experts. Each batch
+    # runs alone, and CAPACITY steps from 4 to 11, so that the jump over the run comes in
+    # a different cycle in each.
+    for capacity in range(4, 4 + CORNER_BLOCK_END_BATCHES):
+        shares = []
+        for tile in range(TILES):
+            later = range(4 + 12 * tile, 16 + 12 * tile)
+            named = [(tile, 208, 0, 0x3FFF)] + [(expert, 4, 0, 0x3FFF) for expert in later]
+            shares.append(named_share(rng, named, [], 256))
+        batches.append(Batch(interleave(shares), capacity, 1024))
+
+    # End a share of 162 rows two rows into block 40, after a dropped run of rows 0 to 159
+    # Three batches in a row place the sorted share in each SRAM that can hold it.
+    for _ in range(CORNER_PARTIAL_BLOCK_BATCHES):
+        shares = []
+        for tile in range(TILES):
+            later = range(40 + 4 * tile, 44 + 4 * tile)
+            named = [(tile, 640, 0, 0x3FFF)] + [(expert, 2, 0, 0x3FFF) for expert in later]
+            shares.append(named_share(rng, named, [], 648))
+        batches.append(Batch(interleave(shares), 16, 2592))
+    return ("CAPACITY 1 and 256, one expert, key gaps, experts one bit apart, varied read latency, "
+            "dropped runs that end at a block boundary, and shares that end inside a block"), batches
 
 
 def case_registers():

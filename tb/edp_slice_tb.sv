@@ -1224,10 +1224,20 @@ module edp_slice_tb;
     check_status(4, 0, 0, batch_count);
   endtask
 
+  // Batches of the corners case, in the model's order
+  localparam int CORNER_BATCHES = 7;
+  localparam int CORNER_BLOCK_END_BATCHES = 8;
+  localparam int CORNER_PARTIAL_BLOCK_BATCHES = 3;
+
   task automatic run_corners();
+    int first;
     latency_min = 1;
     latency_max = 32;
     gap_percent = 40;
+    if (batch_count != CORNER_BATCHES + CORNER_BLOCK_END_BATCHES + CORNER_PARTIAL_BLOCK_BATCHES) begin
+      fail_now($sformatf("corners needs %0d batches, the case has %0d",
+                         CORNER_BATCHES + CORNER_BLOCK_END_BATCHES + CORNER_PARTIAL_BLOCK_BATCHES, batch_count));
+    end
 
     // Answer reads that were never made
     note("read data with no request outstanding");
@@ -1237,7 +1247,24 @@ module edp_slice_tb;
     wait_cycles(10);
 
     note("CAPACITY 1 and 256, one expert, key gaps, read latency 1 to 32");
-    run_batches(0, batch_count - 1);
+    run_batches(0, CORNER_BATCHES - 1);
+
+    // Run each batch alone, so that every tile sorts it into the same SRAM each time
+    // A tile keeps the first CAPACITY keys of a run that fills rows 0 to 51, leaves out the rest
+    // and jumps to row 52, whose keys must all be written.
+    first = CORNER_BATCHES;
+    note("dropped runs that end at row 51, the last row of a block, each batch alone, CAPACITY 4 to 11");
+    for (int batch = first; batch < first + CORNER_BLOCK_END_BATCHES; batch++) begin
+      start_batch(batch);
+      wait_done();
+    end
+
+    // Run three shares of 162 rows back to back, so that the tiles sort them into different SRAMs
+    // A tile leaves out rows 4 to 159 and must still read rows 160 and 161, two rows into block 40.
+    first = CORNER_BATCHES + CORNER_BLOCK_END_BATCHES;
+    note("shares of 162 rows whose last two rows follow a dropped run, three batches back to back");
+    start_batches_together(first, first + CORNER_PARTIAL_BLOCK_BATCHES - 1);
+    wait_done();
     spurious = 1'b1;
     wait_cycles(200);
     spurious = 1'b0;

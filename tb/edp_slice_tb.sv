@@ -590,6 +590,9 @@ module edp_slice_tb;
   logic [31:0] ring_release_reply = '0;
   bit          ring_optional_served = 1'b0;
   bit          ring_was_reset = 1'b0;
+  bit          ring_flooding = 1'b0;
+  longint      ring_flood_until = -1;
+  int          ring_flood_count = 0;
   int          capacity_register = 64;
   int          batch_size_register = 4096;
 
@@ -705,7 +708,13 @@ module edp_slice_tb;
     logic [31:0] frame;
     logic [31:0] reply;
     bit check_data;
-    if (ring_frame_at_release && ring_release_wait > 0) begin
+
+    // Send a frame that the ring must lose, numbered in its DATA field
+    if (ring_flooding || ring_cycle <= ring_flood_until) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= frame_of(1'b0, 5, 0, 16'hF000 | 16'(ring_flood_count));
+      ring_flood_count++;
+    end else if (ring_frame_at_release && ring_release_wait > 0) begin
       ring_in_valid <= 1'b0;
       ring_in_data <= '0;
       ring_release_wait--;
@@ -954,6 +963,48 @@ module edp_slice_tb;
     end
   endtask
 
+  // Fill the ring with frames entering in consecutive cycles right up to a ring reset of the given edges,
+  // and go on sending through the reset and the seven edges after it
+  // Every frame inside the ring at the reset, or taken at edges 1 to 7, is lost, so none may leave.
+  // Frames for NODE 5 pass every node unchanged and carry their number in DATA.
+  task automatic flood_ring_reset(int edges);
+    logic [31:0] reply;
+    while (ring_pending.size() > 0 || ring_send_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    ring_flood_count = 0;
+    for (int i = 0; i < 2 * ring_latency; i++) begin
+      ring_send(frame_of(1'b0, 5, 0, 16'hE000 | 16'(i)));
+    end
+    while (ring_send_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
+
+    // Assert the reset in the cycle after the last queued frame and flood the ring from then on
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_flooding = 1'b1;
+    repeat (edges - 1) @(negedge ring_clk);
+    ring_flood_until = ring_cycle + longint'(RING_RESTART) - 2;
+    ring_flooding = 1'b0;
+    release_ring_reset = 1'b1;
+    @(posedge ring_clk);
+    ring_replies.delete();
+    ring_reply_entered.delete();
+    ring_reply_left.delete();
+
+    // Follow the lost frames with reads that enter from edge 8 and must be served
+    ring_send(frame_of(1'b0, SPINE, CAPACITY, 0));
+    ring_send(frame_of(1'b0, SPINE, BATCH_SIZE, 0));
+    ring_send(frame_of(1'b0, 4, TILE_STATUS, 0));
+    ring_send(frame_of(1'b0, 5, 0, 16'hD000));
+    repeat (4) ring_receive(reply);
+    wait_ring_cycles(2 * ring_latency);
+    ring_flood_until = -1;
+    note($sformatf("ring reset low for %s in a full ring: no frame left from inside it or from the %0d sent during it and at edges 1 to %0d, and the reads from edge %0d were served",
+                   edges == 1 ? "one edge" : $sformatf("%0d edges", edges), ring_flood_count, RING_RESTART - 1, RING_RESTART));
+  endtask
+
   task automatic power_on();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1059,6 +1110,12 @@ module edp_slice_tb;
     wait_done();
     check_status(4, 0, 0, 4);
     sweep_ring_guard();
+
+    // Reset the ring while it is full of frames
+    note("ring resets of 1, 2 and 3 edges with frames entering in every cycle before, during and after them");
+    for (int edges = 1; edges <= 3; edges++) begin
+      flood_ring_reset(edges);
+    end
   endtask
 
   task automatic run_reset_clk();

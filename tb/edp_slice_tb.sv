@@ -18,7 +18,7 @@ module edp_slice_tb;
   localparam real RING_PERIOD_NS = 10.0;
 
   // Case file layout, as the model writes it
-  localparam int CASE_WORDS = 1 << 17;
+  localparam int CASE_WORDS = 1 << 18;
   localparam int TABLE_BASE = 'h10;
   localparam int TABLE_STRIDE = 'h10;
   localparam int MAX_BATCHES = 32;
@@ -590,6 +590,9 @@ module edp_slice_tb;
   logic [31:0] ring_release_reply = '0;
   bit          ring_optional_served = 1'b0;
   bit          ring_was_reset = 1'b0;
+  bit          ring_flooding = 1'b0;
+  longint      ring_flood_until = -1;
+  int          ring_flood_count = 0;
   int          capacity_register = 64;
   int          batch_size_register = 4096;
 
@@ -705,7 +708,13 @@ module edp_slice_tb;
     logic [31:0] frame;
     logic [31:0] reply;
     bit check_data;
-    if (ring_frame_at_release && ring_release_wait > 0) begin
+
+    // Send a frame that the ring must lose, numbered in its DATA field
+    if (ring_flooding || ring_cycle <= ring_flood_until) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= frame_of(1'b0, 5, 0, 16'hF000 | 16'(ring_flood_count));
+      ring_flood_count++;
+    end else if (ring_frame_at_release && ring_release_wait > 0) begin
       ring_in_valid <= 1'b0;
       ring_in_data <= '0;
       ring_release_wait--;
@@ -954,6 +963,48 @@ module edp_slice_tb;
     end
   endtask
 
+  // Fill the ring with frames entering in consecutive cycles right up to a ring reset of the given edges,
+  // and go on sending through the reset and the seven edges after it
+  // Every frame inside the ring at the reset, or taken at edges 1 to 7, is lost, so none may leave.
+  // Frames for NODE 5 pass every node unchanged and carry their number in DATA.
+  task automatic flood_ring_reset(int edges);
+    logic [31:0] reply;
+    while (ring_pending.size() > 0 || ring_send_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    ring_flood_count = 0;
+    for (int i = 0; i < 2 * ring_latency; i++) begin
+      ring_send(frame_of(1'b0, 5, 0, 16'hE000 | 16'(i)));
+    end
+    while (ring_send_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
+
+    // Assert the reset in the cycle after the last queued frame and flood the ring from then on
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_flooding = 1'b1;
+    repeat (edges - 1) @(negedge ring_clk);
+    ring_flood_until = ring_cycle + longint'(RING_RESTART) - 2;
+    ring_flooding = 1'b0;
+    release_ring_reset = 1'b1;
+    @(posedge ring_clk);
+    ring_replies.delete();
+    ring_reply_entered.delete();
+    ring_reply_left.delete();
+
+    // Follow the lost frames with reads that enter from edge 8 and must be served
+    ring_send(frame_of(1'b0, SPINE, CAPACITY, 0));
+    ring_send(frame_of(1'b0, SPINE, BATCH_SIZE, 0));
+    ring_send(frame_of(1'b0, 4, TILE_STATUS, 0));
+    ring_send(frame_of(1'b0, 5, 0, 16'hD000));
+    repeat (4) ring_receive(reply);
+    wait_ring_cycles(2 * ring_latency);
+    ring_flood_until = -1;
+    note($sformatf("ring reset low for %s in a full ring: no frame left from inside it or from the %0d sent during it and at edges 1 to %0d, and the reads from edge %0d were served",
+                   edges == 1 ? "one edge" : $sformatf("%0d edges", edges), ring_flood_count, RING_RESTART - 1, RING_RESTART));
+  endtask
+
   task automatic power_on();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1059,6 +1110,12 @@ module edp_slice_tb;
     wait_done();
     check_status(4, 0, 0, 4);
     sweep_ring_guard();
+
+    // Reset the ring while it is full of frames
+    note("ring resets of 1, 2 and 3 edges with frames entering in every cycle before, during and after them");
+    for (int edges = 1; edges <= 3; edges++) begin
+      flood_ring_reset(edges);
+    end
   endtask
 
   task automatic run_reset_clk();
@@ -1224,10 +1281,20 @@ module edp_slice_tb;
     check_status(4, 0, 0, batch_count);
   endtask
 
+  // Batches of the corners case, in the model's order
+  localparam int CORNER_BATCHES = 7;
+  localparam int CORNER_BLOCK_END_BATCHES = 8;
+  localparam int CORNER_PARTIAL_BLOCK_BATCHES = 3;
+
   task automatic run_corners();
+    int first;
     latency_min = 1;
     latency_max = 32;
     gap_percent = 40;
+    if (batch_count != CORNER_BATCHES + CORNER_BLOCK_END_BATCHES + CORNER_PARTIAL_BLOCK_BATCHES) begin
+      fail_now($sformatf("corners needs %0d batches, the case has %0d",
+                         CORNER_BATCHES + CORNER_BLOCK_END_BATCHES + CORNER_PARTIAL_BLOCK_BATCHES, batch_count));
+    end
 
     // Answer reads that were never made
     note("read data with no request outstanding");
@@ -1237,7 +1304,24 @@ module edp_slice_tb;
     wait_cycles(10);
 
     note("CAPACITY 1 and 256, one expert, key gaps, read latency 1 to 32");
-    run_batches(0, batch_count - 1);
+    run_batches(0, CORNER_BATCHES - 1);
+
+    // Run each batch alone, so that every tile sorts it into the same SRAM each time
+    // A tile keeps the first CAPACITY keys of a run that fills rows 0 to 51, leaves out the rest
+    // and jumps to row 52, whose keys must all be written.
+    first = CORNER_BATCHES;
+    note("dropped runs that end at row 51, the last row of a block, each batch alone, CAPACITY 4 to 11");
+    for (int batch = first; batch < first + CORNER_BLOCK_END_BATCHES; batch++) begin
+      start_batch(batch);
+      wait_done();
+    end
+
+    // Run three shares of 162 rows back to back, so that the tiles sort them into different SRAMs
+    // A tile leaves out rows 4 to 159 and must still read rows 160 and 161, two rows into block 40.
+    first = CORNER_BATCHES + CORNER_BLOCK_END_BATCHES;
+    note("shares of 162 rows whose last two rows follow a dropped run, three batches back to back");
+    start_batches_together(first, first + CORNER_PARTIAL_BLOCK_BATCHES - 1);
+    wait_done();
     spurious = 1'b1;
     wait_cycles(200);
     spurious = 1'b0;
@@ -1481,7 +1565,7 @@ module edp_slice_tb;
   // Runs of dropped keys where whole tile shares of one expert meet
 
   // Layouts of the dropped_runs case, four batches each, in the model's order
-  localparam int DROPPED_LAYOUTS = 6;
+  localparam int DROPPED_LAYOUTS = 7;
   localparam int DROPPED_BATCHES = 4;
 
   // Write-free stretches between writes, for the report of dropped_runs
@@ -1521,6 +1605,30 @@ module edp_slice_tb;
     end
   endtask
 
+  // Count the beats from one batch's first write to the next batch's last, and require one per cycle
+  task automatic check_write_window(string layout, int batch, string label);
+    longint beats;
+    longint span;
+    longint rate_tenths;
+    string gaps;
+    beats = longint'(write_beats[batch]) + longint'(write_beats[batch + 1]);
+    span = last_write_cycle[batch + 1] - first_write_cycle[batch] + 1;
+    rate_tenths = beats * 10000 / span;
+    gaps = "";
+    foreach (gap_first[i]) begin
+      if (gap_first[i] > first_write_cycle[batch] && gap_first[i] < last_write_cycle[batch + 1]) begin
+        gaps = {gaps, $sformatf(" %0d at cycle %0d,", gap_length[i], gap_first[i])};
+      end
+    end
+    note($sformatf("dropped_runs case %s: %s %0d.%0d, %0d beats in cycles %0d to %0d, %0d without a write%s",
+                   layout, label, rate_tenths / 10, rate_tenths % 10, beats, first_write_cycle[batch],
+                   last_write_cycle[batch + 1], span - beats, gaps == "" ? "" : {":", gaps.substr(0, gaps.len() - 2)}));
+    if (beats < span) begin
+      fail($sformatf("dropped_runs case %s: %s %0d.%0d, below 1,000 (%0d write-free cycles)", layout, label,
+                     rate_tenths / 10, rate_tenths % 10, span - beats));
+    end
+  endtask
+
   task automatic run_dropped_runs();
     string layouts [DROPPED_LAYOUTS] = '{
       "a, tile 3 all expert 63",
@@ -1528,13 +1636,10 @@ module edp_slice_tb;
       "a with expert 31 in tile 1 (control)",
       "b, tiles 0 and 1 all expert 20 and 21",
       "c, tiles 0, 1 and 2 all expert 20, 21 and 22",
-      "d, every expert full at CAPACITY 9 with its surplus in all four tiles"
+      "d, every expert full at CAPACITY 9 with its surplus in all four tiles",
+      "e, tiles 0, 1 and 2 all expert 63"
     };
     int first;
-    longint beats;
-    longint span;
-    longint rate_tenths;
-    string gaps;
     latency_min = 32;
     latency_max = 32;
     gap_percent = 0;
@@ -1549,7 +1654,7 @@ module edp_slice_tb;
       note($sformatf("dropped_runs case %s: batches %0d to %0d", layouts[layout], first, first + DROPPED_BATCHES - 1));
 
       // Each measured batch keeps more than the sort can cover, so it must be written at one beat per cycle
-      for (int batch = first + 1; batch <= first + 2; batch++) begin
+      for (int batch = first + 1; batch < first + DROPPED_BATCHES; batch++) begin
         if (4 * kept_count(batch) < SORT_BOUND) begin
           fail_now($sformatf("batch %0d keeps %0d keys, too few to hold the write rate", batch, kept_count(batch)));
         end
@@ -1557,23 +1662,11 @@ module edp_slice_tb;
       start_batches_together(first, first + DROPPED_BATCHES - 1);
       wait_done();
 
-      // Count the beats from the second batch's first write to the third's last
-      beats = longint'(write_beats[first + 1]) + longint'(write_beats[first + 2]);
-      span = last_write_cycle[first + 2] - first_write_cycle[first + 1] + 1;
-      rate_tenths = beats * 10000 / span;
-      gaps = "";
-      foreach (gap_first[i]) begin
-        if (gap_first[i] > first_write_cycle[first + 1] && gap_first[i] < last_write_cycle[first + 2]) begin
-          gaps = {gaps, $sformatf(" %0d at cycle %0d,", gap_length[i], gap_first[i])};
-        end
-      end
-      note($sformatf("dropped_runs case %s: row_beats_per_kcycle %0d.%0d, %0d beats in cycles %0d to %0d, %0d without a write%s",
-                     layouts[layout], rate_tenths / 10, rate_tenths % 10, beats, first_write_cycle[first + 1],
-                     last_write_cycle[first + 2], span - beats, gaps == "" ? "" : {":", gaps.substr(0, gaps.len() - 2)}));
-      if (beats < span) begin
-        fail($sformatf("dropped_runs case %s: row_beats_per_kcycle %0d.%0d, below 1,000 (%0d write-free cycles)",
-                       layouts[layout], rate_tenths / 10, rate_tenths % 10, span - beats));
-      end
+      // Measure the figure over the second and third batches, and the same rate over the third and fourth.
+      // A tile's sorted share sits in another SRAM in each batch, and only the batch end inside a
+      // window can cost writes, so the two windows judge the drain of two different SRAMs.
+      check_write_window(layouts[layout], first + 1, "row_beats_per_kcycle");
+      check_write_window(layouts[layout], first + 2, "rate over the third and fourth batches");
       gap_first.delete();
       gap_length.delete();
     end

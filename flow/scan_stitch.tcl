@@ -476,6 +476,19 @@ if {$level eq "tile"} {
     set wire [stitch $ring_chain scan_ring_in scan_ring_out]
     lappend records [list ring ring_clk scan_ring_in scan_ring_out [llength $ring_chain] [flop_names $ring_chain]]
     lappend report [list scan_ring_in scan_ring_out ring_clk [llength $ring_chain] [llength $ring_chain] $wire]
+
+    # Buffer the scan inputs at their pins
+    # buffer_ports ran at placement, while the scan inputs were still open, so
+    # each would otherwise meet its chain's first flop with no buffer between
+    # (run tile-route-4). The clock tree stage legalises the buffers.
+    step "Buffer the scan inputs"
+    set units [$block getDbUnitsPerMicron]
+    foreach port {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_ring_in} {
+        lassign [port_point $port] x y
+        set net [sta::find_net [[[$block findBTerm $port] getNet] getName]]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -location [list [expr {double($x) / $units}] \
+            [expr {double($y) / $units}]] -buffer_name scan_input
+    }
 } else {
     # Read the tile's chain lengths
     set tile_chain_file build/edp_tile/3_stitch_chains.tsv

@@ -21,9 +21,12 @@ estimate_parasitics -global_routing
 report_corner_timing "Global routing"
 
 # Repair slew, load and timing on the global routes
+# Slew is repaired with 30% of the limit to spare. With 10%, a fetch select net of 70
+# loads, driven from 35 um away, read 0.342 ns at sign-off against 0.32
+# (run tile-route-4), as the eco stage found at the top.
 step "Repair at global routing"
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 # The margins match the clock tree stage's.
 repair_timing -setup -skip_last_gasp -setup_margin 25
 repair_timing -hold -hold_margin 14 -max_buffer_percent 20

@@ -109,9 +109,17 @@ drc-seeds-2).
 
 ## RTL freeze
 
-The RTL is frozen at commit 36b586c, the last commit that changed `rtl/`.
-A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+The RTL is frozen at commit 6c657e6, the last commit that changed `rtl/`.
+It replaces the freeze at commit 36b586c, on which release 1.0 and the
+candidates toward 1.1 were built. The new freeze lets a tile jump over
+blocks of rows that hold only an expert it leaves out, lets the spine drop
+a full expert's keys from all four tile streams at once, and keeps STATUS
+and TILE_STATUS at their reset values through a clk reset and at their
+sample through a ring reset (run freeze-2, design review DR-32 to DR-34).
+The bench runs dropped_runs and status_reset fail on the old freeze and
+pass on the new one. The design was laid out again from synthesis, so no
+ECO script or metal change belongs to it. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Status
 

@@ -18,17 +18,17 @@ edp_slice,timed_endpoints,40750
 edp_slice,wire_length_um,475936
 edp_tile,bench_merge_width,4
 edp_tile,bench_row_beats_per_kcycle,1000
-edp_tile,bench_sort_cycles,2194
-edp_tile,cell_area_um2,3778.12
+edp_tile,bench_sort_cycles,1946
+edp_tile,cell_area_um2,4145.98
 edp_tile,core_area_um2,14177
 edp_tile,die_area_um2,14742
-edp_tile,excepted_endpoints,68
+edp_tile,excepted_endpoints,72
 edp_tile,exceptions,4
-edp_tile,hold_slack_ns,0.009785
+edp_tile,hold_slack_ns,0.007751
 edp_tile,max_delays_ns,10.8889
 edp_tile,period_ns,0.8889
-edp_tile,power_mw,22.1851
-edp_tile,setup_slack_ns,0.02857
-edp_tile,synth_cells,21883
-edp_tile,timed_endpoints,19180
-edp_tile,wire_length_um,151530
+edp_tile,power_mw,23.2196
+edp_tile,setup_slack_ns,0.035433
+edp_tile,synth_cells,24322
+edp_tile,timed_endpoints,20692
+edp_tile,wire_length_um,161620

@@ -375,7 +375,7 @@ the feed points comes on top of that.
      - Measured, VDD and VSS
    * - Tile, from its M5 pins to its cells
      - 1%
-     - 0.46% and 0.45%, from the tile's sign-off
+     - 0.48% and 0.66%, from the tile's sign-off
    * - Top, from the M9 feed points to the tile pins
      - 2%
      - 1.46% and 1.90%, from ``scripts/flat_ir.tcl``

@@ -104,6 +104,10 @@ top-signoff-11   top       sign-off      +63.8      0          +4.2      none   
 flat-timing-9    both      flat timing   +28.6      0          +5.5      none         none   none    flat-timing-9
 views-2          both      views         +63.8      0          +4.2      none         none   none    views-2
 drc-seeds-3      top       DRC draws     not timed  not timed  none      none         0      none    drc-seeds-3
+tile-route-4     tile      route         +41.1      0          +5.8      0            0      none    tile-route-4
+tile-signoff-7   tile      sign-off      not kept   not kept   not kept  none         none   none    tile-route-4
+tile-route-5     tile      route         +35.4      0          +7.1      0            0      30,271  tile-route-5
+tile-signoff-8   tile      sign-off      +35.4      0          +7.8      none         0      30,271  tile-route-5
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -240,3 +244,9 @@ earliest arrival at each output. Its final row is timed with the final
 stage's extraction. Run top-signoff-11 is the sign-off command's run on it,
 and flat-timing-9 times it flat. Run views-2 writes the hand-off views
 from it and loads them as an integrator would.
+
+Run freeze-2 is the bench on the RTL freeze that replaces commit 36b586c.
+Runs tile-route-4 and tile-route-5 build the tile of that freeze. The first
+failed sign-off's electrical check (tile-signoff-7, stopped before DRC), and
+the second gives SIGNOFF PASS (tile-signoff-8). Their route rows are timed
+with the final stage's extraction.

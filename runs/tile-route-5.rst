@@ -33,6 +33,11 @@ The sign-off command::
     PASS  mutants      2 of 2 items passed, 697 s
     SIGNOFF PASS edp_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A second run with ``--release``, after the figures were written, judged the
+record check against them too::
+
+    SIGNOFF PASS edp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's checks on the routed tile::
 
     pass SLVT share 0.28% by count, the stricter reading (0.28% by count, 0.16% by area), limit 35%

@@ -4,7 +4,7 @@
 # The timing ECO routes the whole die again after its repair, and a port path
 # that it left alone at +12 ps then read -15.5 ps at FF (run top-route-22).
 # This stage times the timing ECO's routed database, adds hold buffers where
-# it still misses, and routes only the nets around them. With nothing to repair it writes the database
+# it still misses, and routes only the nets that the buffers change. With nothing to repair it writes the database
 # unchanged.
 source flow/load.tcl
 read_db $build/5_eco.odb
@@ -61,48 +61,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Take the wires off the nets of the new buffers and of every cell near their loads
-# Routing the buffers' nets alone stopped on a load's pin with no access point
-# (DRT-1231) among the standing wires, so the signal nets of the cells within
-# 2 um of each load are routed again too. Clock wires stay.
-set added {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend added $inst
-    }
-}
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set boxes {}
-foreach inst $added {
-    set output [[$inst findITerm Y] getNet]
-    foreach term [$output getITerms] {
-        set box [[$term getInst] getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-}
-set near {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            lappend near $inst
-            break
-        }
-    }
-}
+# Take the wires off the nets of the new buffers
 set touched 0
-foreach inst [concat $added $near] {
+set added 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        continue
+    }
+    incr added
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr touched
         }
     }
 }
-puts "Unrouted $touched nets of [llength $added] new cells and [llength $near] cells near their loads"
+puts "Unrouted $touched nets of $added new cells"
 global_route -end_incremental
 
 # Route the changed nets in detail

@@ -26,6 +26,7 @@ TILE_VIEWS := $(TILE)/edp_tile.lef $(foreach corner,slow typical fast,$(TILE)/ed
 	tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-stitch tile-cts tile-route tile-final \
 	tile-views tile-netlist \
 	top-synth top-floorplan top-pdn top-scan top-place top-stitch top-htree top-cts top-groute top-route top-eco \
+	top-eco-extract top-hold \
 	top-final \
 	top-netlist views
 
@@ -228,11 +229,25 @@ $(TOP)/5_eco.odb: $(STAMPS)/top-eco.sha
 	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_eco.log flow/eco.tcl
 
 # Top, fill, final database, extraction and GDS with the tiles' GDS merged
+# Top, hold ECO on the timing ECO's routed database
+# The extraction runs in a session of its own, which writes no database.
+top-eco-extract: $(TOP)/5_eco.spef
+INPUTS_top-eco-extract := $(TOP)/5_eco.odb flow/extract.tcl $(COMMON)
+$(TOP)/5_eco.spef: $(STAMPS)/top-eco-extract.sha
+	@echo "== top timing ECO extraction"
+	DESIGN=edp_slice EXTRACT_INPUT=$(TOP)/5_eco.odb EXTRACT_OUTPUT=$@ $(OPENROAD) \
+		-log $(TOP)/logs/5_eco_extract.log flow/extract.tcl
+top-hold: $(TOP)/5_hold.odb
+INPUTS_top-hold := $(TOP)/5_eco.odb $(TOP)/5_eco.spef $(TILE_VIEWS) flow/eco_hold.tcl flow/edp_slice.sdc $(COMMON)
+$(TOP)/5_hold.odb: $(STAMPS)/top-hold.sha
+	@echo "== top hold ECO"
+	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_hold.log flow/eco_hold.tcl
+
 top-final: $(TOP)/6_final.gds
-INPUTS_top-final := $(TOP)/5_eco.odb $(TILE_VIEWS) flow/final.tcl flow/edp_slice.sdc $(COMMON)
+INPUTS_top-final := $(TOP)/5_hold.odb $(TILE_VIEWS) flow/final.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(STAMPS)/top-final.sha
 	@echo "== top fill and final database"
-	DESIGN=edp_slice FINAL_INPUT=$(TOP)/5_eco.odb $(OPENROAD) -log $(TOP)/logs/6_final.log flow/final.tcl
+	DESIGN=edp_slice FINAL_INPUT=$(TOP)/5_hold.odb $(OPENROAD) -log $(TOP)/logs/6_final.log flow/final.tcl
 INPUTS_top-gds := $(TOP)/6_final.def $(TILE)/6_final.gds $(TILE)/edp_tile.lef
 $(TOP)/6_final.gds: $(STAMPS)/top-gds.sha
 	@echo "== top GDS"

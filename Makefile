@@ -241,7 +241,10 @@ top-hold: $(TOP)/5_hold.odb
 INPUTS_top-hold := $(TOP)/5_eco.odb $(TOP)/5_eco.spef $(TILE_VIEWS) flow/eco_hold.tcl flow/edp_slice.sdc $(COMMON)
 $(TOP)/5_hold.odb: $(STAMPS)/top-hold.sha
 	@echo "== top hold ECO"
-	DESIGN=edp_slice $(OPENROAD) -log $(TOP)/logs/5_hold.log flow/eco_hold.tcl
+	DESIGN=edp_slice HOLD_MODE=func HOLD_INPUT=$(TOP)/5_eco.odb HOLD_OUTPUT=$(TOP)/5_hold.odb \
+		$(OPENROAD) -log $(TOP)/logs/5_hold_func.log flow/eco_hold.tcl
+	DESIGN=edp_slice HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_hold.odb HOLD_OUTPUT=$(TOP)/5_hold.odb \
+		$(OPENROAD) -log $(TOP)/logs/5_hold_shift.log flow/eco_hold.tcl
 
 top-final: $(TOP)/6_final.gds
 INPUTS_top-final := $(TOP)/5_hold.odb $(TILE_VIEWS) flow/final.tcl flow/edp_slice.sdc $(COMMON)

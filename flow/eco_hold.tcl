@@ -7,9 +7,16 @@
 # a pin without an access point (DRT-1231). This stage swaps the cells of each
 # missing path, the capture flop included, from LVT or SLVT to their RVT
 # twins, whose LEF is the same, so that the routing stands. With nothing to
-# mend it writes the database unchanged.
+# mend it writes the database unchanged. The stage runs once for each mode,
+# named in HOLD_MODE, with the test pins held as sign-off holds them, since
+# the port budgets of shift take another reference register.
 source flow/load.tcl
-read_db $build/5_eco.odb
+set input $::env(HOLD_INPUT)
+set output $::env(HOLD_OUTPUT)
+set ::env(SIGNOFF_MODE) $::env(HOLD_MODE)
+set ::env(TEST_PINS) held
+puts "Hold ECO in mode $::env(HOLD_MODE) on $input"
+read_db $input
 set_wire_models
 set_dont_use $dont_use
 
@@ -25,10 +32,12 @@ set_propagated_clock [all_clocks]
 report_corner_timing "Routed"
 
 # Swap the cells of every path under the margin, a round at a time
-# The margin, in the SDC's picoseconds, covers the 0.2 ps by which sign-off
-# read the missing path worse than this session.
+# The margin is in the SDC's picoseconds. Flat timing takes the port budgets
+# of shift from a register clocked 3.8 ps later than this session's at FF,
+# and read an input path swapped to 3 ps here at -3.0 ps in shift (run
+# top-route-22), so the margin is 8 ps.
 step "Threshold swaps"
-set margin 3
+set margin 8
 set swapped {}
 for {set round 1} {$round <= 4} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
@@ -65,4 +74,4 @@ dict for {name change} $swapped {
 }
 report_corner_timing "Swapped"
 
-write_db $build/5_hold.odb
+write_db $output

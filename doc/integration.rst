@@ -194,7 +194,7 @@ The port budgets count from one reference per clock and corner, the mean
 registers by about half a period, so you must clock your interface
 registers at that phase, not at the ``clk`` pin. The figures below are
 measured from the ``clk`` and ``ring_clk`` pins on the routed slice of run
-top-route-21 with the flow's extraction, midway between the early and late
+top-route-22 with the flow's extraction, midway between the early and late
 arrivals, by ``scripts/port_reference.tcl``.
 
 .. list-table::
@@ -206,21 +206,21 @@ arrivals, by ``scripts/port_reference.tcl``.
      - TT
      - FF
    * - ``clk`` port reference, ``func``
-     - 426.4 ps
-     - 325.5 ps
-     - 270.9 ps
+     - 429.1 ps
+     - 328.9 ps
+     - 275.0 ps
    * - ``clk`` port reference, ``shift``
-     - 436.0 ps
-     - 333.2 ps
-     - 276.4 ps
+     - 417.2 ps
+     - 320.4 ps
+     - 267.3 ps
    * - ``ring_clk`` port reference, ``func``
-     - 219.9 ps
-     - 168.3 ps
-     - 142.6 ps
+     - 229.7 ps
+     - 177.3 ps
+     - 151.5 ps
    * - ``ring_clk`` port reference, ``shift``
-     - 218.1 ps
-     - 167.3 ps
-     - 142.1 ps
+     - 230.0 ps
+     - 177.4 ps
+     - 151.7 ps
 
 The reference moves less from corner to corner than a small neighbour's
 tree does, so match your interface registers to it at SS. At FF they then
@@ -383,8 +383,8 @@ the feed points comes on top of that.
      - 3%
      - 2.06% and 2.43%, from ``scripts/flat_ir.tcl``
 
-The tile's figures are from its sign-off in run candidate-1, and the top's
-and the flat ones from the project's check on run top-route-21.
+The tile's figures are from its sign-off in run tile-signoff-8, and the
+top's and the flat ones from the project's check on run top-route-22.
 
 Each SRAM is counted at 3 mW, 36 mW for the 12, as the specification
 estimates, because the SRAM model is an abstract. The logic's power comes

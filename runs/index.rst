@@ -108,6 +108,10 @@ tile-route-4     tile      route         +41.1      0          +5.8      0      
 tile-signoff-7   tile      sign-off      not kept   not kept   not kept  none         none   none    tile-route-4
 tile-route-5     tile      route         +35.4      0          +7.1      0            0      30,271  tile-route-5
 tile-signoff-8   tile      sign-off      +35.4      0          +7.8      none         0      30,271  tile-route-5
+top-route-22     top       global route  +59.3      0          -0.7      0            none   28,970  top-route-22
+top-route-22     top       final         +24.3      0          -15.5     0            0      none    top-route-22
+top-route-22     top       hold ECO      +24.3      0          +3.5      0            0      none    top-route-22
+flat-timing-10   both      flat timing   +24.3      0          -2.7      none         none   none    top-route-22
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -250,3 +254,7 @@ Runs tile-route-4 and tile-route-5 build the tile of that freeze. The first
 failed sign-off's electrical check (tile-signoff-7, stopped before DRC), and
 the second gives SIGNOFF PASS (tile-signoff-8). Their route rows are timed
 with the final stage's extraction.
+Run top-route-22 builds the slice on that tile. Its final row is the first
+final stage's, from the timing ECO's database, timed with the final stage's
+extraction. Its hold ECO row is the stage's own timing after the threshold
+swaps, and flat-timing-10 times the slice built from it flat.

@@ -83,6 +83,35 @@ bits::
     Swapped at slow: setup WNS 24.3 ps, TNS 0.0 ps, hold WNS 6.6 ps
     Swapped at fast: setup WNS 214.7 ps, TNS 0.0 ps, hold WNS 3.1 ps
 
+With the hold ECO run once in each mode and a margin of 8 ps, the stage
+swapped 28 cells on 13 paths in func and 2 in shift. The final stage and
+flat timing then read::
+
+    Extracted at slow: setup WNS 24.3 ps, TNS 0.0 ps, hold WNS -6.2 ps
+    PASS func_slow setup WNS 24.3 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS func_fast hold WNS 3.7 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS shift_slow hold WNS 0.1 ps, TNS 0.0 ps, 0 violating endpoints
+    FAIL shift_fast hold WNS -2.7 ps, TNS -2.7 ps, 1 violating endpoints
+
+The final stage's own hold figure comes from its port reference, taken
+before extraction, and the sign-off command's slack check passes (run
+top-signoff-12). Flat timing still misses by 2.7 ps on ``key_data[282]`` in
+shift at FF, whose buffer and register are both RVT, the slowest threshold
+the kit gives. It takes the port budgets of shift from a register clocked
+3.8 ps later than the stage's. The miss stands in ``signoff/pending``.
+
+==============================  ===============  ===============
+Figure                          top-route-21     top-route-22
+==============================  ===============  ===============
+RTL freeze                      36b586c          6c657e6
+Cells after synthesis           26,162           26,341
+Setup at SS, flow extraction    +63.8 ps         +24.3 ps
+Flat hold at FF, func           +5.5 ps          +3.7 ps
+Flat hold at FF, shift          +5.5 ps          -2.7 ps, one path
+Skew over every flop, clk       49.7 ps          69.1 ps
+Tap spread, clk                 2.2 ps           0.6 ps
+==============================  ===============  ===============
+
 Unchecked
 ---------
 

@@ -112,6 +112,7 @@ top-route-22     top       global route  +59.3      0          -0.7      0      
 top-route-22     top       final         +24.3      0          -15.5     0            0      none    top-route-22
 top-route-22     top       hold ECO      +24.3      0          +3.5      0            0      none    top-route-22
 flat-timing-10   both      flat timing   +24.3      0          -2.7      none         none   none    top-route-22
+top-signoff-12   top       sign-off      +24.3      0          +3.2      none         0      none    top-signoff-12
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and

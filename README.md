@@ -8,20 +8,14 @@ token's 2,048-bit activation shard into the expert buffer at one 512-bit beat
 per cycle. Four hardened sorting tiles (`edp_tile`, three SRAMs each) sit in
 mirrored pairs around a flat spine in the top `edp_slice`.
 
-![The slice as built in run top-route-21: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
+![The slice as built in run top-route-22: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
 
-The design is built and signed off as far as the sign-off command can
-serve it. Release 1.0 rests on run release-1, a whole `make signoff` of
-commit 8c678cc from a clean checkout (3 hours 18 minutes). The tile
-partition `edp_tile` gives SIGNOFF PASS on its own, with `--release` too.
-The top `edp_slice` gives SIGNOFF OPEN, with 28 checks passing and only IR
-drop open. That check draws each tile's current at the middle of its supply
-pins, so it stands as a `tool:` row in `signoff/pending`, and the project's
-flat drop check stands in for it (1.99% of VDD and 2.48% of VSS flat,
-against 3%). Every project check passes, flat timing over both levels
-included. `make views` builds the hand-off views for chip integration, and
-the integration notes in `doc/integration.rst` give what the views do not
-say.
+The design is built from the RTL freeze of commit 6c657e6 and signed off as
+far as the sign-off command can serve it. The tile partition `edp_tile`
+gives SIGNOFF PASS on its own, with `--release` too (runs tile-route-5 and
+tile-signoff-8). The top `edp_slice` (run top-route-22) gives SIGNOFF OPEN with 29 checks passing and only IR drop open (run top-signoff-12). That check draws each tile's current at the middle of its supply pins, so it stands as a `tool:` row in `signoff/pending`, and the project's flat drop check stands in for it. Three of the project's own checks miss on the new freeze and stand in `signoff/pending` too, as Known weaknesses gives. `make views` builds the hand-off views for
+chip integration, and the integration notes in `doc/integration.rst` give
+what the views do not say.
 
 ## Release 1.0
 
@@ -61,51 +55,39 @@ The integration notes (`doc/integration.rst`) give the clock phase at each
 port group per corner, the pins, the power pads, the H-tree, the scan chains,
 the ring, the resets and what is not signed off.
 
-## Toward release 1.1
+## The new RTL freeze
 
-Release 1.1 is not released yet. It takes the tile's planned clock tree,
-every shape inside the outline at both levels, a record check that make
-signoff judges, and timing views that give the next level up the earliest
-clock-to-output arrival for hold. Its candidate, run candidate-1, built
-commit b44dc17 whole from a clean checkout and repeated the tile of run
-tile-route-3 exactly. The tile gives SIGNOFF PASS with 29 checks, the lock
-and record checks included, and with `--release` too.
+The RTL freeze of commit 6c657e6 mends three faults that simulation at the
+slice's ports found in the freeze of release 1.0 (run freeze-2, design
+review DR-32 to DR-34). Long runs of dropped keys that met at batch ends, or
+followed one another in different tiles, left the expert buffer without a
+write for 808 cycles over two batches, 902 beats per 1,000 cycles. STATUS and TILE_STATUS read a stale sample or 0x0000 during a clk
+reset, and 0x0000 for up to 15 ring cycles after a ring reset. Both levels
+were laid out again from synthesis on it. The tile is run tile-route-5 and
+gives SIGNOFF PASS with 28 checks (run tile-signoff-8), and with
+`--release` too. The slice is run top-route-22 on that tile, and its
+sign-off is run top-signoff-12. It gives SIGNOFF OPEN with 29 checks passing and only its `tool:` IR row open, after a hold ECO by threshold swaps mended one input path.
 
-On that candidate flat hold at FF missed by 2.0 ps on four tile-to-spine
-paths (run flat-timing-8), while the slice alone read them at +12.1 ps.
-The tile's timing views kept only the latest arrival at each output and
-counted the output load twice. Commit 0415ff4 and the two after it write
-the fast view with the earliest arrival, take the load off first, and let
-every top stage depend on the views. On them the slice was rebuilt from
-placement (run top-route-21, commit a783a88 over the candidate's tile).
-Flat timing then passes every class in func and shift at SS and FF (run
-flat-timing-9), and the slice's sign-off gives SIGNOFF OPEN with 29 checks
-passing and only its `tool:` IR row open (run top-signoff-11). The whole
-`make signoff` from a clean checkout remains. The slice's `--release` run
-fails only on that IR row, as in release 1.0, and its record check passes
-against the committed figures. Two of the slice's four other DRC draws
-pass and two had not finished (run drc-seeds-3). The tile's four pass (run
-drc-seeds-2).
-
-| Figure | Release 1.0 (release-1) | Toward 1.1 | Run |
+| Figure | Release 1.0 (release-1) | New freeze | Run |
 |---|---|---|---|
-| Tile sign-off command | SIGNOFF PASS, 28 checks, lock not applicable | SIGNOFF PASS, 29 checks, lock and record included, and with `--release` | candidate-1 |
-| Tile register arrival spread at SS | 143.5 ps, late arrival (tile-route-1) | 23.5 ps, midway | tile-route-3 |
-| Tile insertion, mean over the flops | 194.6 ps at the port registers | 205.6 ps | tile-route-3 |
-| Tile setup at SS, sign-off extraction | +1.5 ps | +28.6 ps | candidate-1 |
-| Tile hold at FF, sign-off extraction | +2.3 ps | +9.8 ps | candidate-1 |
-| Tile hold buffers | 7.90%, 4,091 | 6.94%, 3,597 (6% aimed at, missed) | tile-route-3 |
-| Tile utilization, routed | 56.7% | 56.8% | tile-route-3 |
-| Shapes past the outline | up to 23 nm, both levels' north and south edges | none, final databases and GDS | candidate-1, top-route-21 |
-| Top sign-off command | SIGNOFF OPEN, open `ir` (`tool:`) | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`) | top-signoff-11 |
-| Top setup at SS, sign-off extraction | +65.4 ps | +63.8 ps | top-signoff-11 |
-| Top hold at FF, sign-off extraction | +5.8 ps | +4.2 ps | top-signoff-11 |
-| Top hold buffers | 6.43%, 5,302 | 6.74%, 5,554 | top-route-21 |
-| Top static drop, flat check | 1.53% VDD, 1.96% VSS | 1.46% VDD, 1.90% VSS | top-route-21 |
-| Flat setup at SS, func | +5.5 ps | +28.6 ps | flat-timing-9 |
-| Flat hold at FF, func and shift | +2.3 ps | +5.5 ps | flat-timing-9 |
-| Skew over every flop, clk | 79.8 ps | 49.7 ps | flat-timing-9 |
-| Timer's report_clock_skew | 198.5 ps, pair not named | 213.1 ps, a flop to a clock gate's pin, whose own skew is 154.7 ps | flat-timing-9 |
+| Write rate, dropped-key runs meeting | 902.2 to 996.5 per 1,000 cycles | 1,000.0 in every case | freeze-2, dropped_runs |
+| STATUS during a clk reset, after a ring reset | stale sample or 0x0000 | 0x0004, and the clk domain's sample | freeze-2, status_reset |
+| Tile cells after synthesis | 21,883 | 24,322 | freeze-2 |
+| Tile sign-off command | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, and with `--release` | tile-signoff-8 |
+| Tile setup at SS, sign-off extraction | +1.5 ps | +35.4 ps | tile-signoff-8 |
+| Tile hold at FF, sign-off extraction | +2.3 ps | +7.8 ps | tile-signoff-8 |
+| Tile register arrival spread at SS | 143.5 ps | 28.2 ps | tile-route-5 |
+| Tile hold buffers | 7.90%, 4,091 | 6.67%, 3,792 (6% aimed at, missed) | tile-route-5 |
+| Shapes past the outline | up to 23 nm | none | tile-route-5, top-route-22 |
+| Slice cells after synthesis | 26,162 | 26,341 | freeze-2 |
+| Top sign-off command | SIGNOFF OPEN, open `ir` (`tool:`) | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`) | top-signoff-12 |
+| Top setup at SS, sign-off extraction | +65.4 ps | +24.3 ps | top-signoff-12 |
+| Top hold at FF, sign-off extraction | +5.8 ps | +3.2 ps | top-signoff-12 |
+| Top hold buffers | 6.43%, 5,302 | 5.56%, 4,609 buffers | top-route-22 |
+| Top static drop, flat check | 1.53% VDD, 1.96% VSS | 1.60% VDD, 2.10% VSS | top-route-22 |
+| Flat setup at SS, func | +5.5 ps | +24.3 ps | flat-timing-10 |
+| Flat hold at FF, func and shift | +2.3 ps | +3.7 ps in func, -2.7 ps in shift on one input path (pending row) | flat-timing-10 |
+| Skew over every flop, clk | 79.8 ps | 69.1 ps | flat-timing-10 |
 
 ## RTL freeze
 
@@ -123,48 +105,48 @@ from a report, a review or a failing test, named in its commit.
 
 ## Status
 
-Each row names the run behind its figure. Most come from run release-1,
-the whole `make signoff` of commit 8c678cc from a clean checkout. All timing
-has scan flops, 5% derates and 27 ps of setup uncertainty, with the clock
-trees propagated.
+Each row names the run behind its figure. The tile's rows come from run
+tile-route-5 and its sign-off tile-signoff-8, the slice's from run
+top-route-22 and its sign-off top-signoff-12, all on the RTL freeze of
+commit 6c657e6. All timing has scan flops, 5% derates and 27 ps of setup
+uncertainty, with the clock trees propagated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench, both levels | every run passes | 10 of 10 runs pass at each level | release-1, 8c678cc |
-| Row beats per 1,000 cycles | at least 1,000 | 1,000 | release-1, workload run |
-| Sort cycles, 4,096 keys | at most 2,304 at W = 4 | 2,194 | release-1, sort_time run |
-| Mutants caught, slice | 85% and 70% of control | 96.7% and 90% | release-1 |
-| Mutants caught, tile | 85% and 70% of control | 96.7% and 95% | release-1 |
-| Line and branch coverage, slice | 90% each | 100% and 99.7% | release-1 |
-| Tile cells | about 22,000 planned | 21,883 after synthesis | release-1 |
-| Spine cells | about 15,000 planned, 30,000 ceiling | 26,162 after synthesis | release-1 |
-| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and with `--release` | release-1 |
-| Tile setup and hold, sign-off extraction | 0 ps or better | +1.5 ps at SS, +2.3 ps hold at FF | release-1 |
-| Tile static IR drop, sign-off | 1% | 0.53% VDD, 0.57% VSS | release-1 |
-| Tile power, workload | none set | 21.9 mW, 18.5 mW of it SRAMs (estimate) | release-1 |
-| Tile utilization | 53% | 52.8% placed, 56.7% routed | place-1, tile-route-1 |
-| Tile clock arrival at SS | 250 ps target | 194.6 ps mean over its registers, routed | release-1, tile views |
+| Bench, both levels | every run passes | 12 of 12 runs pass at each level | tile-signoff-8, top-signoff-12 |
+| Row beats per 1,000 cycles | at least 1,000 | 1,000, and 1,000.0 in every dropped_runs case | freeze-2, workload and dropped_runs runs |
+| Sort cycles, 4,096 keys | at most 2,304 at W = 4 | 1,946 | tile-signoff-8, sort_time run |
+| Mutants caught, slice | 85% and 70% of control | 96.7% and 80% | top-signoff-12 |
+| Mutants caught, tile | 85% and 70% of control | 96.7% and 90% | tile-signoff-8 |
+| Line and branch coverage, slice | 90% each | 100% and 99.8% | top-signoff-12 |
+| Tile cells | about 22,000 planned | 24,322 after synthesis | tile-route-5 |
+| Spine cells | about 15,000 planned, 30,000 ceiling | 26,341 after synthesis | top-route-22 |
+| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 with `--release` | tile-signoff-8 |
+| Tile setup and hold, sign-off extraction | 0 ps or better | +35.4 ps at SS, +7.8 ps hold at FF | tile-signoff-8 |
+| Tile static IR drop, sign-off | 1% | 0.48% VDD, 0.66% VSS | tile-signoff-8 |
+| Tile power, workload | none set | 23.2 mW (estimate, the SRAMs from their abstract) | tile-signoff-8 |
+| Tile utilization | 53% | 55.5% placed, 59.3% routed, over the 5-point band (pending row) | tile-route-5, `scripts/check_floorplan.tcl` |
+| Tile clock arrival at SS | 250 ps target | 210.6 ps mean over its registers, spread 28.2 ps | tile-route-5, `scripts/tile_clock.tcl` |
 | Channel between tiles | at most 10 um | 8.31 um | place-1 |
-| SLVT share, tile and top | at most 35% | 0.60% of tile cells, 6.88% of top cell area | release-1, `scripts/check_cells.tcl` |
-| Hold buffers, tile | under 8% of cell area | 7.90%, 4,091 buffers, 4.68% of them on scan hops | release-1, tile-hold-1 |
-| Hold buffers, top | under 8% of cell area | 6.43%, 5,302 buffers | release-1, `scripts/check_cells.tcl` |
-| Top detailed-route violations | 0 | 0 after 7 passes, 0 after the ECO's 6 | release-1 |
-| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, none fails, open ir (`tool:`) | release-1 |
-| Top setup and hold, sign-off extraction | 0 ps or better | +65.4 ps setup, +5.8 ps hold at FF | release-1 |
-| Top slew | 0.32 ns | 0 pins over, worst 0.294 ns at SS | release-1 |
-| Top clock slew | 60 ps | 0 pins over, worst 43.4 ps at TT | release-1 |
-| Top static IR drop, sign-off | 2% | 3.05% VDD, 3.59% VSS, tiles drawn at their centre rows (`tool:` row) | release-1 |
-| Top static drop, feed pads to tile pins | 2% | 1.53% VDD, 1.96% VSS, by `scripts/flat_ir.tcl` | release-1 |
-| Static IR drop, flat | 3% | 1.99% VDD, 2.48% VSS | release-1, `scripts/flat_ir.tcl` |
-| Flat setup at SS, func | 0 ps or better | +5.5 ps, inside a tile | release-1, flat timing |
-| Flat hold at FF, func and shift | 0 ps or better | +2.3 ps inside a tile, +4.3 ps at the input ports | release-1, flat timing |
-| Tap arrival spread | 20 ps | 1.4 ps at SS | release-1, flat timing |
-| Insertion delay, clk pin to any flop | 595 ps | 484.7 ps at SS, 517.5 ps late | release-1, flat timing |
-| Skew over both levels, clk | 100 ps | 79.8 ps | release-1, flat timing |
-| Skew over both levels, ring_clk | 100 ps | 26.0 ps, insertion 216.7 ps | release-1, flat timing |
-| Scan shift, routed netlists | every chain flushes | 5 of 5 tile chains, 9 of 9 top chains | release-1, `scripts/scan_shift.sh` |
-| Four-state reset check | no control output unknown | passes | release-1, `scripts/reset_xcheck.sh` |
-| Hand-off views, loaded as an integrator would | equal to sign-off | within 0.05 ps of sign-off in 16 sessions, LEF and GDS pins and outlines match | views-1, 7b9fb40 |
+| SLVT share, tile and top | at most 35% | 0.28% of tile cells, 6.87% of top cell area | tile-route-5, top-route-22, `scripts/check_cells.tcl` |
+| Hold buffers, tile | under 8% of cell area | 6.67%, 3,792 buffers | tile-route-5, `scripts/check_cells.tcl` |
+| Hold buffers, top | under 8% of cell area | 5.56%, 4,609 buffers | top-route-22, `scripts/check_cells.tcl` |
+| Top detailed-route violations | 0 | 0 after the route, 0 after the timing ECO's route; the hold ECO moves no wire | top-route-22 |
+| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`) | top-signoff-12 |
+| Top setup and hold, sign-off extraction | 0 ps or better | +24.3 ps setup, +3.2 ps hold at FF | top-signoff-12 |
+| Top slew | 0.32 ns | 0 pins over, worst 0.298 ns at SS | top-signoff-12 |
+| Top static IR drop, sign-off | 2% | 3.27% VDD, 3.81% VSS (`tool:` row) | top-signoff-12 |
+| Top static drop, feed pads to tile pins | 2% | 1.60% VDD, 2.10% VSS | top-route-22, `scripts/flat_ir.tcl` |
+| Static IR drop, flat | 3% | 2.99% VDD, 3.37% VSS, over the limit at VSS (pending row) | top-route-22, `scripts/flat_ir.tcl` |
+| Flat setup at SS, func | 0 ps or better | +24.3 ps | flat-timing-10 |
+| Flat hold at FF, func and shift | 0 ps or better | +3.7 ps in func, -2.7 ps in shift on one input path (pending row) | flat-timing-10 |
+| Tap arrival spread | 20 ps | 0.6 ps at SS | flat-timing-10 |
+| Insertion delay, clk pin to any flop | 595 ps | 474.6 ps at SS, 508.2 ps late | flat-timing-10 |
+| Skew over both levels, clk | 100 ps | 69.1 ps | flat-timing-10 |
+| Skew over both levels, ring_clk | 100 ps | 28.0 ps, insertion 241.8 ps | flat-timing-10 |
+| Scan shift, routed netlists | every chain flushes | 5 of 5 tile chains; the top's flush did not finish its compile within 15 minutes beside sign-off and was not run | top-route-22, `scripts/scan_shift.sh` |
+| Four-state reset check | no control output unknown | passes | top-route-22, `scripts/reset_xcheck.sh` |
+| Hand-off views, loaded as an integrator would | equal to sign-off | not rebuilt on the new freeze | views-2 on the old freeze |
 
 Every open item of the sign-off command and of the project's own checks
 stands in `signoff/pending` with its figure. Run records and the table of
@@ -173,24 +155,36 @@ runs are in `runs/`.
 ## Known weaknesses
 
 - The sign-off command's IR check draws each tile's power at the middle of
-  its supply pins, so the top's share reads 3.05% of VDD and 3.59% of VSS
-  against 2% (run release-1). The project's flat check, which draws the
-  tile's current along its pins by the tile's own power map, reads 1.53%
-  and 1.96%. This stands as a `tool:` row in `signoff/pending`, and the top
-  fails `signoff run --release` on it.
-- The slice's mutant run passes its bars but leaves two kinds of survivor,
-  `full_a` stuck at 0 in the tile's run fetch and `read_issue` stuck at 1 in
-  a memory port. Neither changes any output. The first only lets the fetch
-  read a few rows sooner, and in every simulation with or without it a run
-  queue held at most five rows, but no proof covers all inputs. The second
-  adds idle SRAM reads whose data no unit takes. No test from the ports can
-  catch either, and the specification's tile section gives the argument.
-- In release 1.0, flat hold at FF keeps 2.3 ps inside a tile and 4.3 ps at
-  the input ports, and the tile's setup at SS 1.5 ps. The planned tile tree
-  gives +28.6 ps setup and +9.8 ps hold at sign-off (run candidate-1).
-  Flat timing uses the flow's extraction, which leaves out via resistance.
-- The tile's hold buffers take 6.94% of its cell area (run tile-route-3),
-  against the requirement's 8% and the 6% aimed at, 5.39% of it on scan
+  its supply pins, so the top's share reads 3.27% VDD, 3.81% VSS against 2%
+  (run top-signoff-12). The project's flat check, which draws the tile's
+  current along its pins by the tile's own power map, reads 1.60% VDD, 2.10% VSS.
+  This stands as a `tool:` row in `signoff/pending`, and the top fails
+  `signoff run --release` on it.
+- The tile's utilization is 59.3% of its core when routed (55.5% placed),
+  over the planned 53% with its 5-point band. The new RTL freeze adds 1,649
+  cells of expert blocks, and the tile keeps its planned outline so that
+  the top's floorplan stands. The miss stands in `signoff/pending`.
+- The mutant runs pass their bars but leave survivors that no test from
+  the ports can see (run freeze-2 gives each argument). `full_a` stuck at 0
+  in the tile's run fetch only lets it read a few rows sooner, and
+  `read_issue` stuck at 1 in a memory port adds idle SRAM reads, as the
+  specification's tile section argues. A status crossing's `flag_seen`
+  stuck at either value changes nothing in simulation, where the flag and
+  the toggle cross together. Tile 2's expert blocks of SRAM A losing their
+  row order cost at most about 128 cycles in a batch against 296 cycles of
+  queued writes, and block 40's clear decoded wrongly costs one stop of
+  about 8 cycles. The tile's ring node losing the reset of `served_valid`
+  and the pass sequencer's `state == STATE_MERGE` stuck at 1 change no
+  output in normal operation.
+- The write-rate bound over every batch that keeps at least 576 keys rests
+  on the specification's derivation and on the bench's layouts, not on a
+  proof over all inputs.
+- In test mode the reset synchronisers pass `ring_rst_n` straight through,
+  and a frame inside the ring then leaves after a ring reset of one edge.
+  The interface gives the ring's reset rules for normal operation only.
+- Flat timing uses the flow's extraction, which leaves out via resistance.
+- The tile's hold buffers take 6.67% of its cell area (run tile-route-5),
+  against the requirement's 8% and the 6% aimed at, 5.13% of it on scan
   hops that cross clock leaves. Ordered by leaf after the tree, the chains
   took 2.75% (run tile-route-2), but the sign-off command's RTL check then
   failed to pair 13 registers whose synthesised names differ from the RTL's,
@@ -201,12 +195,15 @@ runs are in `runs/`.
   the latest, for setup, so fast-corner setup through a view reads a little
   early. The five reset-gated outputs of the slice keep a combinational arc
   from the reset with its latest delay only.
-- The ECO stage routes the whole die again after any repair, which costs
-  about 40 minutes at the top. It times the nets that its hold repair
+- The timing ECO routes the whole die again after any repair, which costs
+  about 30 minutes at the top. It times the nets that its hold repair
   changes with no wire, which costs about 250 more hold buffers than a
-  placement estimate.
-- The `ring_clk` taps spread 17.1 ps over the four tiles (run
-  flat-timing-9). No limit is set for them, and the flat timing script reports the figure only.
+  placement estimate. On run top-route-22 the whole-die route still cost
+  input paths their hold, so a hold ECO follows it and routes only the
+  nets around its new buffers.
+- The `ring_clk` taps spread 35.0 ps over the four tiles (run
+  flat-timing-10). No limit is set for them, and the flat timing script
+  reports the figure only.
 - The north and south pins stand in a 59 um span over the spine, 1,041 of
   them on the north edge, so the neighbours must bring those buses in from
   directly north and south through a channel (design review DR-24 to
@@ -234,9 +231,8 @@ checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a turned SRAM and on each kind
 of shape planted past the die's edge), and the top's synthesis with its
-early sign-off. On commit b44dc17 it passed in 12 minutes in a fresh clone
-on a newly installed machine with 15 cores and an empty home folder, while
-the top's ECO route shared the machine.
+early sign-off. On commit 0287563 it passed in 9 minutes in a fresh clone
+with an empty home folder, while the tile's routing shared the machine.
 
 ## Building
 

@@ -93,17 +93,6 @@ module tile_drain #(
     end
   end
 
-  // Mark the rows of each batch read, so that a jump never moves a later batch
-  logic read_batch;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_batch <= 1'b0;
-    end else if (end_issue) begin
-      read_batch <= ~read_batch;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       occupancy <= 3'd0;
@@ -119,14 +108,12 @@ module tile_drain #(
   logic [2:0] token1_select;
   logic [8:0] token1_capacity;
   logic [7:0] token1_row;
-  logic       token1_batch;
   logic       token2_valid;
   logic       token2_end;
   logic       token2_first;
   logic [2:0] token2_select;
   logic [8:0] token2_capacity;
   logic [7:0] token2_row;
-  logic       token2_batch;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -144,13 +131,11 @@ module tile_drain #(
     token1_select <= current_select;
     token1_capacity <= current_capacity;
     token1_row <= read_row[7:0];
-    token1_batch <= read_batch;
     token2_end <= token1_end;
     token2_first <= token1_first;
     token2_select <= token1_select;
     token2_capacity <= token1_capacity;
     token2_row <= token1_row;
-    token2_batch <= token1_batch;
   end
 
   // Select the arriving row
@@ -170,7 +155,6 @@ module tile_drain #(
   logic [DEPTH-1:0][3:0][31:0] entry_rows;
   logic [DEPTH-1:0]            entry_end;
   logic [DEPTH-1:0][7:0]       entry_row;
-  logic [DEPTH-1:0]            entry_batch;
   logic [DEPTH-1:0][3:0]       entry_mask;
   logic                        arrival_row_valid;
 
@@ -200,7 +184,6 @@ module tile_drain #(
       if (token2_valid & write_pointer[i]) begin
         entry_end[i] <= token2_end;
         entry_row[i] <= token2_row;
-        entry_batch[i] <= token2_batch;
       end
     end
   end
@@ -209,6 +192,7 @@ module tile_drain #(
   logic             token3_valid;
   logic             token3_end;
   logic             token3_first;
+  logic [7:0]       token3_row;
   logic [8:0]       token3_capacity;
   logic [3:0][5:0]  experts;
 
@@ -223,15 +207,17 @@ module tile_drain #(
   always_ff @(posedge clk) begin
     token3_end <= token2_end;
     token3_first <= token2_first;
+    token3_row <= token2_row;
     token3_capacity <= token2_capacity;
     filter_pointer <= write_pointer;
     experts <= {arrival_row[3][31:26], arrival_row[2][31:26], arrival_row[1][31:26], arrival_row[0][31:26]};
   end
 
   // Rank each key within its expert, continuing the run of the row before, and leave out
-  // every key whose rank reaches the capacity
+  // every key whose rank reaches the capacity. A run's later keys are ranked by their place
+  // in the share and not by counting, because the rows that a jump passes never arrive here.
   logic [5:0]  run_expert;
-  logic [10:0] run_count;
+  logic [10:0] run_limit;
   logic [3:0]  same;
   logic [3:0]  chain;
   logic [3:0][1:0] local_rank;
@@ -248,18 +234,22 @@ module tile_drain #(
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_rank
-    assign below_capacity[i] = chain[i] ? ((12'(run_count) + 12'(i)) < 12'(token3_capacity)) : (9'(local_rank[i]) < token3_capacity);
+    assign below_capacity[i] = chain[i] ? (11'({token3_row, 2'(i)}) < run_limit) : (9'(local_rank[i]) < token3_capacity);
   end
 
-  // Keep the ranks for the next row
-  logic row_filtered;
+  // Keep the place in the share where the last run reaches the capacity
+  logic       row_filtered;
+  logic [9:0] run_start;
 
   assign row_filtered = token3_valid & ~token3_end;
+  assign run_start = {token3_row, ~local_rank[3]};
 
   always_ff @(posedge clk) begin
     if (row_filtered) begin
       run_expert <= experts[3];
-      run_count <= chain[3] ? (run_count + 11'd4) : (11'(local_rank[3]) + 11'd1);
+      if (!chain[3]) begin
+        run_limit <= 11'(run_start) + 11'(token3_capacity);
+      end
     end
   end
 
@@ -322,36 +312,44 @@ module tile_drain #(
   // key to send. A jump waits for the last row of a block, whose last key is the one that the
   // next block continues, and moves the reads only forward within the batch still being read.
   logic [7:0] head_index;
-  logic       head_batch;
   logic       jump_request;
 
   always_comb begin
     head_index = '0;
-    head_batch = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       head_index = head_index | (entry_row[i] & {8{head_pointer[i]}});
-      head_batch = head_batch | (entry_batch[i] & head_pointer[i]);
     end
   end
 
-  assign jump_request = drop_row & (head_index[1:0] == 2'd3) & (head_batch == read_batch);
+  // Count the end tokens read and not yet sent.
+  // The head row belongs to the batch being read only while this count is zero. Each batch
+  // reads at least one row, so the five tokens of the queue hold at most three end tokens.
+  logic [1:0] queued_ends;
 
-  // Register the request
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queued_ends <= 2'd0;
+    end else begin
+      queued_ends <= queued_ends + {1'b0, end_issue} - {1'b0, emit_end};
+    end
+  end
+
+  assign jump_request = drop_row & (head_index[1:0] == 2'd3) & (queued_ends == 2'd0);
+
+  // Register the request, and cancel it when the batch's end token is read
   logic       request_valid;
   logic [6:0] request_block;
-  logic       request_batch;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_valid <= 1'b0;
     end else begin
-      request_valid <= jump_request;
+      request_valid <= jump_request & ~end_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     request_block <= {1'b0, head_index[7:2]} + 7'd1;
-    request_batch <= head_batch;
   end
 
   // Find the first block after the row that does not continue its expert
@@ -376,23 +374,21 @@ module tile_drain #(
   end
 
   // Register the target and move the reads forward
-  logic       target_valid;
-  logic       target_batch;
+  logic target_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       target_valid <= 1'b0;
     end else begin
-      target_valid <= request_valid;
+      target_valid <= request_valid & ~end_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     jump_row <= target_row;
-    target_batch <= request_batch;
   end
 
-  assign jump = target_valid & (target_batch == read_batch) & current_valid & (jump_row > read_row);
+  assign jump = target_valid & (jump_row > read_row);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin

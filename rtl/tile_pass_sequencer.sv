@@ -47,6 +47,9 @@ module tile_pass_sequencer (
   // Count the merge passes, log2 of the padded share over 8 keys
   logic [7:0] rows_less_one;
   logic [2:0] pass_count;
+  // Keep the pass total in binary. Synthesis would recode it one-hot as a
+  // state machine, and its bits would then have no RTL names to pair with.
+  (* fsm_encoding = "none" *)
   logic [2:0] pass_total;
   logic       last_pass;
 

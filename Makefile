@@ -90,10 +90,11 @@ $(TILE)/3_stitch_chains.tsv: $(TILE)/3_stitch.odb ;
 
 # Tile, clock tree and timing repair
 tile-cts: $(TILE)/4_cts.odb
-INPUTS_tile-cts := $(TILE)/3_stitch.odb flow/tile_cts.tcl flow/edp_tile.sdc $(COMMON)
+INPUTS_tile-cts := $(TILE)/3_stitch.odb $(TILE)/3_stitch_chains.tsv flow/tile_cts.tcl flow/scan_reorder.tcl flow/edp_tile.sdc $(COMMON)
 $(TILE)/4_cts.odb: $(STAMPS)/tile-cts.sha
 	@echo "== tile clock tree"
 	DESIGN=edp_tile $(OPENROAD) -log $(TILE)/logs/4_cts.log flow/tile_cts.tcl
+$(TILE)/4_cts_chains.tsv: $(TILE)/4_cts.odb ;
 
 # Tile, routing
 tile-route: $(TILE)/5_route.odb

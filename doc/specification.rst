@@ -183,8 +183,8 @@ synthesis, with 3,322 um² of cell area. It holds three SRAMs.
        ``key_capacity`` or more, every pad key, and every key of an expert
        that the spine has reported full. Once it leaves out the whole last
        row of a block of four rows, it jumps over every following block that
-       holds only that row's expert. Ends each batch with a keyless
-       ``sort_end`` transfer.
+       holds only that row's expert, if its reads are still in that row's
+       batch. Ends each batch with a keyless ``sort_end`` transfer.
    * - Expert blocks
      - Marks, as each row is written, every block of four rows whose keys all
        have the expert of the last key before it, for each SRAM.
@@ -607,6 +607,11 @@ pitch for each rail, which stand for the landings of the cluster's
 redistribution layer. The VSS pads sit half a pitch off the VDD pads in both
 directions, and each pad feeds the M9 straps of its rail under it. Each SRAM
 is counted at 3 mW.
+
+The tile's M5 straps come in pairs every 5.1 um. The rails stop at the
+edge of each SRAM's 2 um halo, so the pairs are set to stand just outside
+the halos on the SRAMs' pin edges, where the cells would otherwise be fed
+from one side only.
 
 The M6 straps come in pairs every 5.4 um, the M7 straps in pairs every
 21.6 um, and the M8 and M9 straps, 1.6 um wide, in pairs every 5 um. With

@@ -53,6 +53,19 @@ if {[info exists ::env(EDP_REFERENCE_CLK)]} {
     set at_ring [at_mean_arrival ring_clk]
 }
 
+# Ask the flow for 10 ps more hold at the north-edge inputs
+# Their registers stand a few microns from the pins, so their hold rests on
+# the arrival of the port budgets' reference register. Flat timing takes that
+# arrival over both levels' parasitics, and found one key input 2.7 ps short
+# of hold in shift at FF after the top's own timing had met it (run
+# flat-timing-10). Sign-off and flat timing, which hold the test pins, keep
+# the minimum delay of 0.
+if {$test_pins eq "held"} {
+    set input_hold 0
+} else {
+    set input_hold -10
+}
+
 # Port budgets
 # Every port has 4 ns outside in scan shift.
 if {$mode eq "shift"} {
@@ -71,7 +84,7 @@ set ring_budget 4000
 # North edge, keys
 set key_inputs [get_ports {key_valid key_data[*]}]
 set_input_delay {*}$at_clk -max $key_budget $key_inputs
-set_input_delay {*}$at_clk -min 0 $key_inputs
+set_input_delay {*}$at_clk -min $input_hold $key_inputs
 set_output_delay {*}$at_clk -max $key_budget [get_ports key_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports key_ready]
 
@@ -81,7 +94,7 @@ set response_inputs [get_ports {act_rsp_valid act_rsp_data[*]}]
 set_output_delay {*}$at_clk -max $request_budget $request_outputs
 set_output_delay {*}$at_clk -min 0 $request_outputs
 set_input_delay {*}$at_clk -max $response_budget $response_inputs
-set_input_delay {*}$at_clk -min 0 $response_inputs
+set_input_delay {*}$at_clk -min $input_hold $response_inputs
 
 # South edge, expert writes and kept counts
 set write_outputs [get_ports {exp_wr_valid exp_wr_addr[*] exp_wr_data[*] count_valid count_expert[*] count_kept[*]}]

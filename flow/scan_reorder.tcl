@@ -1,13 +1,13 @@
 # Scan chain order by clock leaf
 
-# Put each spine segment in order leaf by leaf, once the trees are built
+# Put each chain or spine segment in order leaf by leaf, once the trees are built
 # A hop between two flops of one leaf net sees almost no skew, and a hop
 # between leaves sees the difference of their arrivals. In run top-cts-1 the
 # chains were ordered by location before the tree, 5,600 of the 9,359 spine
 # hops crossed leaves, and they took 7,755 hold buffers, while hops inside
-# one leaf took none. The segments keep their flops and their ends, and only
-# the order inside each one changes. Sourced by flow/top_cts.tcl, with the
-# database loaded.
+# one leaf took none. The chains and segments keep their flops and their
+# ends, and only the order inside each one changes. Sourced by
+# flow/tile_cts.tcl and flow/top_cts.tcl, with the database loaded.
 
 set reorder_in $build/3_stitch_chains.tsv
 set reorder_out $build/4_cts_chains.tsv
@@ -107,7 +107,14 @@ set after_crossings 0
 set before_length 0.0
 set after_length 0.0
 foreach line $lines {
-    lassign [split $line "\t"] name clock input output chain_length spine_length passes names
+    # A tile's record has no spine segment, and its chain runs from port to port
+    if {$level eq "tile"} {
+        lassign [split $line "\t"] name clock input output chain_length names
+        set spine_length $chain_length
+        set passes ""
+    } else {
+        lassign [split $line "\t"] name clock input output chain_length spine_length passes names
+    }
     # Split the names at spaces, since they hold backslashes that a list would read.
     set flops {}
     foreach flop_name [split $names " "] {
@@ -121,12 +128,27 @@ foreach line $lines {
         error "chain $name: $spine_length flops recorded, [llength $flops] named"
     }
 
-    # Find the tile pin at the segment's end
-    lassign [split [lindex [split $passes " "] 0] /] tile tile_chain
-    set pin_name [expr {$tile_chain eq "ring" ? "scan_ring_in" : "scan_in\[$tile_chain\]"}]
-    set tile_pin [[$block findInst $tile] findITerm $pin_name]
-    if {$tile_pin eq "NULL"} {
-        error "chain $name: no pin $tile/$pin_name"
+    # Find the pin at the segment's end
+    # At the top it is the scan input of the first tile that the chain passes.
+    # In the tile it is the output port, or the input of the port's buffer.
+    if {$level eq "tile"} {
+        set tile_pin [$block findBTerm $output]
+        set port_driver ""
+        foreach iterm [[$tile_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set port_driver [$iterm getInst]
+            }
+        }
+        if {$port_driver ne "" && [string match BUF* [[$port_driver getMaster] getName]]} {
+            set tile_pin [$port_driver findITerm A]
+        }
+    } else {
+        lassign [split [lindex [split $passes " "] 0] /] tile tile_chain
+        set pin_name [expr {$tile_chain eq "ring" ? "scan_ring_in" : "scan_in\[$tile_chain\]"}]
+        set tile_pin [[$block findInst $tile] findITerm $pin_name]
+        if {$tile_pin eq "NULL"} {
+            error "chain $name: no pin $tile/$pin_name"
+        }
     }
 
     # Split the segment into units, each first stage with its second stage
@@ -209,8 +231,12 @@ foreach line $lines {
     incr after_crossings $new_crossings
     set before_length [expr {$before_length + $length}]
     set after_length [expr {$after_length + $new_length}]
-    lappend records [join [list $name $clock $input $output $chain_length $spine_length $passes \
-        [join [lmap inst $new_flops {$inst getName}] " "]] "\t"]
+    set new_names [join [lmap inst $new_flops {$inst getName}] " "]
+    if {$level eq "tile"} {
+        lappend records [join [list $name $clock $input $output $chain_length $new_names] "\t"]
+    } else {
+        lappend records [join [list $name $clock $input $output $chain_length $spine_length $passes $new_names] "\t"]
+    }
 }
 puts [format "Scan order by leaf: hops across leaves %d to %d, hop wire %.0f to %.0f um" \
     $before_crossings $after_crossings $before_length $after_length]

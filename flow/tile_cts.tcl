@@ -282,11 +282,9 @@ step "Detailed placement"
 detailed_placement
 estimate_parasitics -placement
 
-# Keep the scan chains in their order by location
-# Ordered by clock leaf after the tree, as at the top, the chains took 2,100
-# fewer hold buffers, but the sign-off command's RTL check then failed to pair
-# 13 registers whose synthesised names differ from the RTL's, on a netlist
-# that differs only in its scan inputs (run tile-route-2).
+# Order the scan chains by clock leaf
+step "Scan order by leaf"
+source flow/scan_reorder.tcl
 
 # Read the SDC again with the tree built
 # The port budgets then count from the mean register arrival, at each corner.

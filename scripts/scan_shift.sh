@@ -33,11 +33,8 @@ top)
     ;;
 esac
 netlist=${NETLIST:-build/$design/6_final.v}
-# The top's chains are put in order by clock leaf in the clock tree stage.
-default_chains=build/$design/3_stitch_chains.tsv
-if [ "$level" = top ]; then
-    default_chains=build/$design/4_cts_chains.tsv
-fi
+# The chains are put in order by clock leaf in the clock tree stage.
+default_chains=build/$design/4_cts_chains.tsv
 chains=${CHAINS:-$default_chains}
 tile_netlist=${TILE_NETLIST:-build/edp_tile/6_final.v}
 database=${DATABASE:-}

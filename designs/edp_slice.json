@@ -70,6 +70,7 @@
     "files": [
       "tb/edp_tb_pkg.sv",
       "tb/edp_tb_activation_buffer.sv",
+      "tb/edp_tb_tile_harness.sv",
       "tb/edp_slice_tb.sv"
     ],
     "inc": [],

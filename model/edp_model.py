@@ -16,8 +16,8 @@ MASK32 = 0xFFFFFFFF
 # Case file layout in 32-bit words, shared with the testbench
 TABLE_BASE = 0x10
 TABLE_STRIDE = 0x10
-MAX_BATCHES = 32
 DATA_BASE = 0x400
+MAX_BATCHES = (DATA_BASE - TABLE_BASE) // TABLE_STRIDE
 CASE_WORDS = 1 << 18
 
 GENERATOR = "model/edp_model.py --write-cases tests/cases"
@@ -580,6 +580,43 @@ def dropped_batch(rng, layout):
     return Batch(interleave(shares), 16)
 
 
+# Draws of the drain part of the dropped_runs case, three batches each
+DRAIN_DRAWS = 8
+DRAIN_LATER_SIZES = (64, 32, 48)
+
+
+def drain_share(rng, last_expert):
+    """Tile 2's share of batch A: 64 keys whose last sorted row CAPACITY 4 leaves out whole
+
+    48 keys of experts 55 to 59, four of 60, four of 61 and eight of the last
+    expert, so that sorted rows 14 and 15 hold the last expert's ranks 0 to 3
+    and 4 to 7.
+    """
+    share = uniform_keys(rng, 48, list(range(55, 60)))
+    share += uniform_keys(rng, 4, [60]) + uniform_keys(rng, 4, [61])
+    share += uniform_keys(rng, 8, [last_expert])
+    rng.shuffle(share)
+    return share
+
+
+def drain_batches():
+    """Batches of the drain part, which the bench starts after the dropped runs"""
+    rng = SplitMix(1013)
+    low_experts = list(range(55))
+    all_experts = list(range(EXPERTS))
+    batches = []
+    for draw in range(DRAIN_DRAWS):
+        # Batch A: tile 2 ends on a row that CAPACITY 4 leaves out, the other tiles keep nearly all
+        shares = [uniform_keys(rng, 64, low_experts) for _ in range(TILES)]
+        shares[2] = drain_share(rng, 62 + draw % 2)
+        batches.append(Batch(interleave(shares), 4))
+
+        # Batches B and C: random keys, queued behind A
+        batches.append(Batch(uniform_keys(rng, 16, all_experts), 4))
+        batches.append(Batch(uniform_keys(rng, DRAIN_LATER_SIZES[draw % 3], all_experts), 4))
+    return batches
+
+
 def case_dropped_runs():
     rng = SplitMix(1011)
     batches = []
@@ -589,7 +626,12 @@ def case_dropped_runs():
         for _ in range(4):
             batches.append(dropped_batch(rng, layout))
     names = "; ".join("%s: %s" % (name, text) for name, text, _ in DROPPED_LAYOUTS)
-    return "runs of dropped keys, four batches of 4,096 keys for each layout, at CAPACITY 16 unless named (%s)" % names, batches
+
+    # Append the drain draws, with their own generator so that the layouts stay as they are
+    batches += drain_batches()
+    return ("runs of dropped keys, four batches of 4,096 keys for each layout, at CAPACITY 16 unless named (%s). "
+            "Then eight draws of three queued batches at CAPACITY 4 for the drain part: 256 keys whose tile 2 share "
+            "ends on a row left out by rank, then 16 keys, then 64, 32 or 48 keys" % names), batches
 
 
 def case_status_reset():

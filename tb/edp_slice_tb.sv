@@ -21,7 +21,8 @@ module edp_slice_tb;
   localparam int CASE_WORDS = 1 << 18;
   localparam int TABLE_BASE = 'h10;
   localparam int TABLE_STRIDE = 'h10;
-  localparam int MAX_BATCHES = 32;
+  localparam int DATA_BASE = 'h400;
+  localparam int MAX_BATCHES = (DATA_BASE - TABLE_BASE) / TABLE_STRIDE;
 
   // Register map
   localparam int SPINE = 0;
@@ -140,6 +141,21 @@ module edp_slice_tb;
     .outstanding (outstanding)
   );
 
+  // Standalone tile, driven at its own ports by the drain parts alone
+  int   tile_part = 0;
+  logic tile_finished;
+  int   tile_errors;
+
+  edp_tb_tile_harness tile_harness (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ring_clk  (ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .part      (tile_part),
+    .finished  (tile_finished),
+    .errors    (tile_errors)
+  );
+
   // Frames inside the ring, in order
   typedef struct {
     logic [31:0] frame;
@@ -166,6 +182,7 @@ module edp_slice_tb;
   longint cycle_limit = 400000;
   longint progress_cycle = 0;
   int     error_count = 0;
+  int     error_limit = ERROR_LIMIT;
 
   function automatic void note(string message);
     $display("cycle %0d: %s", cycle, message);
@@ -174,7 +191,7 @@ module edp_slice_tb;
   function automatic void fail(string message);
     error_count++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (error_count >= ERROR_LIMIT) begin
+    if (error_count >= error_limit) begin
       $display("BENCH FAIL: %0d errors, run stopped", error_count);
       $finish;
     end
@@ -235,12 +252,20 @@ module edp_slice_tb;
     return data;
   endfunction
 
+  // Name the case file of a run, the drain parts reading the dropped_runs case
+  function automatic string case_name(string test);
+    if (test == "drain" || test == "drain_batches" || test == "tile_later_batches" || test == "tile_skip_ranks") begin
+      return "dropped_runs";
+    end
+    return test;
+  endfunction
+
   task automatic load_case();
     string path;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = '0;
     end
-    path = {case_folder, "/", test_name, ".hex"};
+    path = {case_folder, "/", case_name(test_name), ".hex"};
     $readmemh(path, case_words);
     batch_count = int'(case_words[0]);
     if (batch_count < 1 || batch_count > MAX_BATCHES) begin
@@ -1568,6 +1593,13 @@ module edp_slice_tb;
   localparam int DROPPED_LAYOUTS = 7;
   localparam int DROPPED_BATCHES = 4;
 
+  // Draws of the drain part, three batches each, which follow the layouts in the case
+  localparam int DRAIN_DRAWS = 8;
+  localparam int DRAIN_BATCHES = 3;
+  localparam int DRAIN_FIRST = DROPPED_LAYOUTS * DROPPED_BATCHES;
+  localparam int DROPPED_CASE_BATCHES = DRAIN_FIRST + DRAIN_DRAWS * DRAIN_BATCHES;
+  localparam int DRAIN_STALL = 3000;
+
   // Write-free stretches between writes, for the report of dropped_runs
   longint gap_first [$];
   longint gap_length [$];
@@ -1583,6 +1615,13 @@ module edp_slice_tb;
       previous_write = cycle;
     end
   end
+
+  // Stop a run whose case lacks the layouts or the drain draws
+  task automatic check_dropped_case();
+    if (batch_count != DROPPED_CASE_BATCHES) begin
+      fail_now($sformatf("dropped_runs needs %0d batches, the case has %0d", DROPPED_CASE_BATCHES, batch_count));
+    end
+  endtask
 
   // Start batches first to last with one CAPACITY and one BATCH_SIZE write and STARTs in consecutive frames
   task automatic start_batches_together(int first, int last);
@@ -1643,10 +1682,7 @@ module edp_slice_tb;
     latency_min = 32;
     latency_max = 32;
     gap_percent = 0;
-    if (batch_count != DROPPED_LAYOUTS * DROPPED_BATCHES) begin
-      fail_now($sformatf("dropped_runs needs %0d batches, the case has %0d", DROPPED_LAYOUTS * DROPPED_BATCHES,
-                         batch_count));
-    end
+    check_dropped_case();
     note("runs of dropped keys: four batches of 4,096 keys back to back for each layout, read latency 32");
     track_gaps = 1'b1;
     for (int layout = 0; layout < DROPPED_LAYOUTS; layout++) begin
@@ -1671,6 +1707,107 @@ module edp_slice_tb;
       gap_length.delete();
     end
     check_status(4, 0, 0, DROPPED_LAYOUTS * DROPPED_BATCHES);
+
+    // Run the drain parts after the layouts
+    run_drain();
+  endtask
+
+  // Drain parts of dropped_runs, later batches and ranks after a skip
+
+  // Run one part of the tile harness and count its errors here
+  task automatic run_tile_part(int part, string name);
+    int errors_before;
+    errors_before = tile_errors;
+    note($sformatf("tile harness part %s", name));
+    tile_part = part;
+    while (tile_finished !== 1'b1) begin
+      @(posedge clk);
+    end
+    tile_part = 0;
+    @(posedge clk);
+    note($sformatf("tile harness part %s: %0d errors", name, tile_errors - errors_before));
+    error_count += tile_errors - errors_before;
+  endtask
+
+  // Queue the STARTs of batches first to last in consecutive frames, writing each register as it changes
+  task automatic start_batches_queued(int first, int last);
+    logic [31:0] reply;
+    int frames;
+    frames = 0;
+    for (int batch = first; batch <= last; batch++) begin
+      if (batch == first || capacity_write(batch) != capacity_write(batch - 1)) begin
+        ring_send(frame_of(1'b1, SPINE, CAPACITY, capacity_write(batch)));
+        frames++;
+      end
+      if (batch == first || size_write(batch) != size_write(batch - 1)) begin
+        ring_send(frame_of(1'b1, SPINE, BATCH_SIZE, size_write(batch)));
+        frames++;
+      end
+      started.push_back(batch);
+      ring_send(frame_of(1'b1, SPINE, CONTROL, START));
+      frames++;
+    end
+    repeat (frames) ring_receive(reply);
+    for (int batch = first; batch <= last; batch++) begin
+      note($sformatf("batch %0d: started, CAPACITY %0d, BATCH_SIZE %0d, %0d kept keys", batch, capacity_of(batch),
+                     size_of(batch), kept_count(batch)));
+    end
+  endtask
+
+  // Wait for every started batch, or stop waiting once nothing moves
+  task automatic wait_done_or_stall(int limit, output bit stalled);
+    stalled = 1'b0;
+    while (key_position < started.size() || request_position < started.size()
+           || write_position < started.size() || count_position < started.size()) begin
+      @(posedge clk);
+      if (cycle - progress_cycle > longint'(limit)) begin
+        stalled = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Three queued batches at CAPACITY 4, the first leaving out tile 2's last row, in each of eight draws
+  // A draw whose writes stall is reported and cleared by a clk reset, so that every draw runs.
+  task automatic run_drain_batches();
+    int first;
+    int errors_before;
+    int failed_draws;
+    bit stalled;
+    latency_min = 1;
+    latency_max = 32;
+    gap_percent = 0;
+    check_dropped_case();
+    note("drain of later batches: three queued batches in each of eight draws, a key beat every cycle, read latency 1 to 32");
+    failed_draws = 0;
+    for (int draw = 0; draw < DRAIN_DRAWS; draw++) begin
+      first = DRAIN_FIRST + DRAIN_BATCHES * draw;
+      errors_before = error_count;
+      start_batches_queued(first, first + DRAIN_BATCHES - 1);
+      wait_done_or_stall(DRAIN_STALL, stalled);
+      if (stalled) begin
+        if (write_position < started.size()) begin
+          fail($sformatf("draw %0d: no progress for %0d cycles, batch %0d has %0d of %0d kept keys written", draw,
+                         DRAIN_STALL, started[write_position], write_index / 4, kept_count(started[write_position])));
+        end else begin
+          fail($sformatf("draw %0d: no progress for %0d cycles with every kept key written", draw, DRAIN_STALL));
+        end
+        clk_reset(4);
+        wait_cycles(GUARD_CYCLES);
+      end
+      note($sformatf("drain of later batches, draw %0d: %0d errors", draw, error_count - errors_before));
+      if (error_count > errors_before) begin
+        failed_draws++;
+      end
+    end
+    note($sformatf("drain of later batches: %0d of %0d draws failed", failed_draws, DRAIN_DRAWS));
+  endtask
+
+  // Run both tile parts, then the slice's draws
+  task automatic run_drain();
+    run_tile_part(1, "later batches");
+    run_tile_part(2, "skip ranks");
+    run_drain_batches();
   endtask
 
   // STATUS and TILE_STATUS around either reset
@@ -1899,6 +2036,7 @@ module edp_slice_tb;
     if (!$value$plusargs("cases=%s", case_folder)) begin
       case_folder = "tests/cases";
     end
+    void'($value$plusargs("error_limit=%d", error_limit));
     load_case();
     note($sformatf("test %s, clk period %0.4f ns", test_name, period_ns));
     power_on();
@@ -1915,6 +2053,10 @@ module edp_slice_tb;
       "pad_keys": run_pad_keys();
       "dropped_runs": run_dropped_runs();
       "status_reset": run_status_reset();
+      "drain": run_drain();
+      "drain_batches": run_drain_batches();
+      "tile_later_batches": run_tile_part(1, "later batches");
+      "tile_skip_ranks": run_tile_part(2, "skip ranks");
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -13,7 +13,8 @@ only the requirements, the specification and the integration notes, and who
 read figures from the routed top of run top-route-14 where the documents gave
 none. Each row gives what was checked and how it was answered. Rows DR-32 to
 DR-34 came from simulation at the slice's ports of the laid-out design, and
-changed its RTL.
+rows DR-35 and DR-36 from simulation at the slice's and the tile's ports of
+the design that mended DR-32. Each changed the RTL.
 
 Serious marks a wrong result, a hang, or a rate or budget that the plan could
 not meet in ordinary operation. Moderate marks a rate or margin lost in a
@@ -361,3 +362,31 @@ that covers each row. The run records in ``runs/`` give the figures.
      - The ring reset leaves the copy alone, because the status belongs to
        the clk domain.
      - bench run test=status_reset, part 2
+   * - DR-35
+     - serious
+     - The drain marked the batch of each read, queue entry and jump target
+       with one parity bit. Its queue of five entries can hold batch A's last
+       rows, batch B's one row and end token and batch C's first row, so the
+       reads ran two batches ahead of the head with A's parity. When A's last
+       row was left out whole, the jump took A's block with C's memory and
+       row count and passed rows of C that were never read. At CAPACITY 4,
+       with batches of 256, 16 and 64 keys queued, keys of C never reached
+       the spine in most draws.
+     - The drain counts the end tokens that it has read and not yet sent, and
+       jumps only while that count is zero, so that the head row is in the
+       batch being read. A request or target that waits when that batch's
+       end token is read is dropped.
+     - bench run test=dropped_runs, drain parts tile_later_batches and
+       drain_batches
+   * - DR-36
+     - moderate
+     - The rank filter counted the rows that reached it, and the rows that a
+       jump passes never do. After a jump over an expert that the spine's
+       skip had left out, and the skip's fall, the tile drained keys of that
+       expert whose share rank was ``key_capacity`` or more, against the
+       tile's own rule. The slice's output stayed right, because the spine
+       drops such keys itself.
+     - The filter ranks the keys of a run by their place in the share against
+       the run's first place plus ``key_capacity``, which counts the passed
+       rows.
+     - bench run test=dropped_runs, drain part tile_skip_ranks

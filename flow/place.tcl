@@ -42,6 +42,43 @@ step "Legalisation"
 detailed_placement
 estimate_parasitics -placement
 
+# Shrink the tile's flop output inverters
+# SDFHx1 has only QN, so synthesis puts an inverter behind most flops, and it
+# chose INVx3 for about 3,700 of them, 7% of the tile's cell area. An INVx1
+# serves a fanout of one or two and an INVx2 the rest. On the placement of
+# run tile-route-6 that saved 92 um2, 0.65 points of utilization, and no setup
+# slack. The repair below sizes up any inverter that a path needs.
+if {$level eq "tile"} {
+    step "Flop output inverters"
+    set db [ord::get_db]
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^INVx3_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} {
+            continue
+        }
+        set from_flop 0
+        foreach term [$input getITerms] {
+            if {[$term isOutputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+                set from_flop 1
+            }
+        }
+        if {!$from_flop} {
+            continue
+        }
+        set fanout [expr {[llength [$output getITerms]] - 1 + [llength [$output getBTerms]]}]
+        set size [expr {$fanout <= 2 ? 1 : 2}]
+        $inst swapMaster [$db findMaster INVx${size}_ASAP7_75t_$vt]
+        incr resized
+    }
+    puts "Resized $resized flop output inverters"
+    estimate_parasitics -placement
+}
+
 # Repair slew, load and fanout, then setup at both corners
 step "Repair design"
 repair_design -slew_margin 10 -cap_margin 10

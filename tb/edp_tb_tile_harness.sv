@@ -51,23 +51,50 @@ module edp_tb_tile_harness (
 
   assign tile_rst_n = rst_n && !part_reset;
 
+  // Drive the tile's inputs from the falling edge
+  // The parts set the inputs just after a rising edge. A gate-level tile,
+  // whose flops take their clock through its tree, then caught some of them
+  // at that same edge in Verilator, a cycle early. Copied on the falling edge,
+  // they reach the tile in the same cycle with no race.
+  logic         pin_rst_n = 1'b0;
+  logic         pin_key_valid = 1'b0;
+  logic [127:0] pin_key_data = '0;
+  logic         pin_key_last = 1'b0;
+  logic [8:0]   pin_key_capacity = 9'd1;
+  logic         pin_sort_ready = 1'b1;
+  logic         pin_skip_valid = 1'b0;
+  logic [5:0]   pin_skip_expert = '0;
+  logic         pin_skip_batch = 1'b0;
+
+  always @(negedge clk) begin
+    pin_rst_n <= tile_rst_n;
+    pin_key_valid <= key_valid;
+    pin_key_data <= key_data;
+    pin_key_last <= key_last;
+    pin_key_capacity <= key_capacity;
+    pin_sort_ready <= sort_ready;
+    pin_skip_valid <= sort_skip_valid;
+    pin_skip_expert <= sort_skip_expert;
+    pin_skip_batch <= sort_skip_batch;
+  end
+
   edp_tile u_tile (
     .clk             (clk),
-    .rst_n           (tile_rst_n),
+    .rst_n           (pin_rst_n),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
-    .key_valid       (key_valid),
-    .key_data        (key_data),
-    .key_last        (key_last),
-    .key_capacity    (key_capacity),
+    .key_valid       (pin_key_valid),
+    .key_data        (pin_key_data),
+    .key_last        (pin_key_last),
+    .key_capacity    (pin_key_capacity),
     .key_batch_ready (key_batch_ready),
     .sort_valid      (sort_valid),
     .sort_end        (sort_end),
     .sort_key        (sort_key),
-    .sort_ready      (sort_ready),
-    .sort_skip_valid (sort_skip_valid),
-    .sort_skip_expert(sort_skip_expert),
-    .sort_skip_batch (sort_skip_batch),
+    .sort_ready      (pin_sort_ready),
+    .sort_skip_valid (pin_skip_valid),
+    .sort_skip_expert(pin_skip_expert),
+    .sort_skip_batch (pin_skip_batch),
     .ring_node       (2'd0),
     .ring_in_valid   (1'b0),
     .ring_in_data    (32'd0),

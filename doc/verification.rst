@@ -45,8 +45,8 @@ pad_keys        Keys equal to the pad word, and equal keys
 dropped_runs    Runs of dropped keys where whole tile shares of one expert
                 meet, at one write per cycle, in cases a to e. Then the
                 drain parts, which check kept keys of later batches at the
-                slice's and the tile's ports, and ranks after a skip at the
-                tile's ports
+                slice's and the tile's ports, and ranks after a skip and
+                in long shares at the tile's ports
 status_reset    STATUS and TILE_STATUS during a clk reset and after a ring
                 reset
 ==============  ============================================================
@@ -80,8 +80,16 @@ tile_skip_ranks        At the tile's ports, six batches of 64 rows at
                        expert 6 and six of expert 7. After 5 to 60 keys have
                        drained, the harness raises ``sort_skip_valid`` for
                        expert 6 with the batch's parity for 3 to 8 cycles.
-                       No drained key may have a share rank of
-                       ``key_capacity`` or more.
+                       Then come two batches of 160 to 256 rows and no
+                       skip. In each, the keys of one expert fill the
+                       places in key order from below 512 to more than
+                       ``key_capacity`` past 512, among keys of six
+                       experts on either side. The run's first place plus
+                       ``key_capacity`` is 512 to 575, so the tile reads
+                       every row before place 512 and ranks each key of
+                       the run past it, where the row index needs all
+                       eight bits. No drained key may have a share rank
+                       of ``key_capacity`` or more.
 drain_batches          At the slice's ports, eight draws of three queued
                        batches at CAPACITY 4. Batch A has 256 keys, and tile
                        2's share ends on a row that the rank leaves out

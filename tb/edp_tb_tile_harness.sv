@@ -22,6 +22,10 @@ module edp_tb_tile_harness (
   // Draws of each part
   localparam int LATER_DRAWS = 16;
   localparam int SKIP_DRAWS = 6;
+  localparam int LONG_DRAWS = 2;
+
+  // First place whose row index has bit 7 set
+  localparam int WRAP_PLACE = 512;
 
   // Limits of the harness
   localparam int MAX_BATCHES = 64;
@@ -491,7 +495,7 @@ module edp_tb_tile_harness (
     end
   endtask
 
-  // Skip ranks: one batch of 64 rows, most of one expert, with a short skip of that expert
+  // Skip ranks: batches of 64 rows, most of one expert, with a short skip of that expert, then the long shares
   // After the skip falls, the tile must still leave out every key of rank key_capacity or more.
   task automatic run_skip_ranks();
     logic [31:0] keys [$];
@@ -534,6 +538,50 @@ module edp_tb_tile_harness (
                      draw, capacity_value, skip_after, skip_cycles));
       repeat (skip_cycles) @(posedge clk);
       sort_skip_valid <= 1'b0;
+      wait_ends(stalled);
+      if (stalled) begin
+        return;
+      end
+    end
+    run_long_shares();
+  endtask
+
+  // Long shares: one expert's run across place 512, with six experts on either side
+  // The run's capacity limit falls at place 512 to 575, so every row before place 512 keeps a key
+  // and no jump passes the rows after it. The run then goes on past place 512 by more than
+  // key_capacity, so its keys there must be left out by their place with the row index whole.
+  task automatic run_long_shares();
+    logic [31:0] keys [$];
+    int capacity_value;
+    int expert;
+    int run_start;
+    int run_end;
+    int rows;
+    bit stalled;
+    note($sformatf("skip ranks: %0d draws of 160 to 256 rows with one expert's run across place %0d", LONG_DRAWS,
+                   WRAP_PLACE));
+    for (int draw = 0; draw < LONG_DRAWS; draw++) begin
+      capacity_value = draw == 0 ? 164 : int'($urandom_range(200, 120));
+      run_start = WRAP_PLACE - capacity_value + (draw == 0 ? 0 : int'($urandom_range(63, 1)));
+      run_end = WRAP_PLACE + capacity_value + int'($urandom_range(64, 4));
+      rows = draw == 0 ? 256 : int'($urandom_range(256, (run_end + 67) / 4));
+      expert = draw == 0 ? 30 : int'($urandom_range(50, 10));
+      note($sformatf("skip ranks, long share %0d: %0d rows at key_capacity %0d, expert %0d at places %0d to %0d",
+                     draw, rows, capacity_value, expert, run_start, run_end - 1));
+
+      // Fill the places before the run, the run and the places after it
+      keys.delete();
+      for (int i = 0; i < 4 * rows; i++) begin
+        if (i < run_start) begin
+          keys.push_back(random_key(int'($urandom_range(expert - 1, expert - 6))));
+        end else if (i < run_end) begin
+          keys.push_back(random_key(expert));
+        end else begin
+          keys.push_back(random_key(int'($urandom_range(expert + 6, expert + 1))));
+        end
+      end
+      keys.shuffle();
+      send_batch(keys, capacity_value);
       wait_ends(stalled);
       if (stalled) begin
         return;

@@ -427,9 +427,10 @@ flop has only an inverted output.
        0, 1, 2 and 3, 123 flops each
 
 The flow stitches the chains by location after placement and reorders the
-spine's segments after the clock tree, so the lengths and the order of the
-flops within a segment come from the build. ``build/edp_slice/4_cts_chains.tsv``
-lists every chain's flops in shift order.
+tiles' chains and the spine's segments by clock leaf after the clock tree, so
+the lengths and the order of the flops within a segment come from the build.
+``build/edp_slice/4_cts_chains.tsv`` lists every chain's flops in shift
+order, and ``build/edp_tile/4_cts_chains.tsv`` the tile's.
 
 What is not signed off
 ----------------------

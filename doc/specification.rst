@@ -146,8 +146,8 @@ Design units
 Tile (``edp_tile``)
 ~~~~~~~~~~~~~~~~~~~
 
-The tile was planned at about 22,000 cells and came to about 24,300 after
-synthesis, with 3,322 um² of cell area. It holds three SRAMs.
+The tile was planned at about 22,000 cells and came to about 24,200 after
+synthesis. It holds three SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +385,9 @@ Core area, the sum over 0.53                   14,742
 
 The average cell area is what a flop-heavy mix gives in ASAP7, where a scan
 flop (``SDFHx1``) is 0.36 um² and a small gate 0.06 to 0.1 um². The trial
-synthesis replaces this estimate.
+synthesis replaces this estimate. Routed, the tile holds 3,868 um² of cells
+with its clock tree and hold buffers, 57.4% of its core, inside the 5-point
+band around 53% that the floorplan check allows (run tile-route-7).
 
 In the R0 view SRAM A (upper band) and SRAM B (lower band) stand on the west
 edge in FN, with their pins facing east. SRAM C stands on the east edge in the
@@ -577,11 +579,9 @@ You build the tree in four steps, in the clock tree stage.
    nearest tree net, and its pair takes about 140 ps, so its lead stays
    smaller than the others'.
 
-The flow then repairs setup to a margin of 25 ps and hold to 14 ps. The
-tile's scan chains keep their order by location. Ordered by clock leaf, as
-the top's are, they took about 2,100 fewer hold buffers, but the sign-off
-command's RTL check could then no longer pair 13 registers whose synthesised
-names differ from the RTL's.
+The flow then orders the tile's scan chains by clock leaf, as the top's
+are, so that a hop rarely joins two leaves, and repairs setup to a margin of
+25 ps and hold to 14 ps.
 
 =====================================  ==============  ============================
 Tile target, routed, at SS             Limit           Measured by

@@ -113,6 +113,13 @@ top-route-22     top       final         +24.3      0          -15.5     0      
 top-route-22     top       hold ECO      +24.3      0          +3.5      0            0      none    top-route-22
 flat-timing-10   both      flat timing   +24.3      0          -2.7      none         none   none    top-route-22
 top-signoff-12   top       sign-off      +24.3      0          +3.2      none         0      none    top-signoff-12
+freeze-3         both      bench         not timed  not timed  none      none         none   none    freeze-3
+tile-route-6     tile      clock tree    +39.2      0          +13.1     not routed   none   none    tile-route-7
+tile-route-7     tile      placement     +62.1      0          +12.0     not routed   none   25,020  tile-route-7
+tile-route-7     tile      clock tree    +36.6      0          +12.9     not routed   none   27,782  tile-route-7
+tile-route-7     tile      route         +45.8      0          +12.2     0            0      27,855  tile-route-7
+tile-signoff-9   tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
+tile-signoff-10  tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -259,3 +266,10 @@ Run top-route-22 builds the slice on that tile. Its final row is the first
 final stage's, from the timing ECO's database, timed with the final stage's
 extraction. Its hold ECO row is the stage's own timing after the threshold
 swaps, and flat-timing-10 times the slice built from it flat.
+
+Run freeze-3 is the bench on the RTL freeze of commit 56be214, which mends
+the drain's jump. Run tile-route-7 builds the tile of that freeze, with the
+chains ordered by clock leaf, the flops' output inverters shrunk and a new
+M5 grid. Run tile-route-6, the same without the inverters, was stopped in
+detailed routing. Run tile-signoff-9 failed the gate-level bench on a race
+in the bench, and tile-signoff-10 gives SIGNOFF PASS.

@@ -19,16 +19,16 @@ edp_slice,wire_length_um,598543
 edp_tile,bench_merge_width,4
 edp_tile,bench_row_beats_per_kcycle,1000
 edp_tile,bench_sort_cycles,1946
-edp_tile,cell_area_um2,4145.98
+edp_tile,cell_area_um2,3868.42
 edp_tile,core_area_um2,14177
 edp_tile,die_area_um2,14742
 edp_tile,excepted_endpoints,72
 edp_tile,exceptions,4
-edp_tile,hold_slack_ns,0.007751
+edp_tile,hold_slack_ns,0.01223
 edp_tile,max_delays_ns,10.8889
 edp_tile,period_ns,0.8889
-edp_tile,power_mw,23.2196
-edp_tile,setup_slack_ns,0.035433
-edp_tile,synth_cells,24322
-edp_tile,timed_endpoints,20692
-edp_tile,wire_length_um,161620
+edp_tile,power_mw,23.1387
+edp_tile,setup_slack_ns,0.045847
+edp_tile,synth_cells,24203
+edp_tile,timed_endpoints,20664
+edp_tile,wire_length_um,163252

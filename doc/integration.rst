@@ -194,7 +194,7 @@ The port budgets count from one reference per clock and corner, the mean
 registers by about half a period, so you must clock your interface
 registers at that phase, not at the ``clk`` pin. The figures below are
 measured from the ``clk`` and ``ring_clk`` pins on the routed slice of run
-top-route-22 with the flow's extraction, midway between the early and late
+top-route-23 with the flow's extraction, midway between the early and late
 arrivals, by ``scripts/port_reference.tcl``.
 
 .. list-table::
@@ -206,21 +206,21 @@ arrivals, by ``scripts/port_reference.tcl``.
      - TT
      - FF
    * - ``clk`` port reference, ``func``
-     - 429.1 ps
-     - 328.9 ps
-     - 275.0 ps
+     - 422.3 ps
+     - 322.5 ps
+     - 268.5 ps
    * - ``clk`` port reference, ``shift``
-     - 417.2 ps
-     - 320.4 ps
-     - 267.3 ps
+     - 433.5 ps
+     - 331.5 ps
+     - 275.1 ps
    * - ``ring_clk`` port reference, ``func``
-     - 229.7 ps
-     - 177.3 ps
-     - 151.5 ps
+     - 235.4 ps
+     - 182.1 ps
+     - 155.8 ps
    * - ``ring_clk`` port reference, ``shift``
-     - 230.0 ps
-     - 177.4 ps
-     - 151.7 ps
+     - 234.4 ps
+     - 181.4 ps
+     - 155.5 ps
 
 The reference moves less from corner to corner than a small neighbour's
 tree does, so match your interface registers to it at SS. At FF they then
@@ -375,16 +375,18 @@ the feed points comes on top of that.
      - Measured, VDD and VSS
    * - Tile, from its M5 pins to its cells
      - 1%
-     - 0.48% and 0.66%, from the tile's sign-off
+     - 0.20% and 0.22%, from the tile's sign-off
    * - Top, from the M9 feed points to the tile pins
      - 2%
-     - 1.46% and 1.90%, from ``scripts/flat_ir.tcl``
+     - 1.42% and 1.87%, from ``scripts/flat_ir.tcl``
    * - Flat, from a feed point to any cell
      - 3%
-     - 2.06% and 2.43%, from ``scripts/flat_ir.tcl``
+     - 1.86% and 2.36%, from ``scripts/flat_ir.tcl``
 
-The tile's figures are from its sign-off in run tile-signoff-8, and the
-top's and the flat ones from the project's check on run top-route-22.
+The tile's figures are from its sign-off in run tile-signoff-10, and the
+top's and the flat ones from the project's check on run top-route-23. The
+project's check draws the logic's power at the STA's default activity,
+41.3 mW a tile, where the sign-off draws the workload's 23.1 mW.
 
 Each SRAM is counted at 3 mW, 36 mW for the 12, as the specification
 estimates, because the SRAM model is an abstract. The logic's power comes
@@ -412,19 +414,19 @@ flop has only an inverted output.
      - Order from the input
    * - ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 3
      - ``clk``
-     - 3,332
-     - A spine segment of 1,147 flops, chain 0 of tile k, then chain 2 of
-       tile k + 1 (modulo 4)
+     - 3,517 or 3,518
+     - A spine segment of 1,148 or 1,149 flops, chain 0 of tile k (1,185
+       flops), then chain 2 of tile k + 1 (modulo 4, 1,184 flops)
    * - ``scan_in[k]`` to ``scan_out[k]``, k = 4 to 7
      - ``clk``
-     - 3,331 or 3,332
-     - A spine segment of 1,145 or 1,146 flops, chain 1 of tile k - 4,
-       then chain 3 of tile k - 3 (modulo 4)
+     - 3,517
+     - A spine segment of 1,147 flops, chain 1 of tile k - 4, then chain 3
+       of tile k - 3 (modulo 4), 1,185 flops each
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
-     - 691
-     - The spine's ring segment of 199 flops, then the ring chains of tiles
-       0, 1, 2 and 3, 123 flops each
+     - 706
+     - The spine's ring segment of 202 flops, then the ring chains of tiles
+       0, 1, 2 and 3, 126 flops each
 
 The flow stitches the chains by location after placement and reorders the
 tiles' chains and the spine's segments by clock leaf after the clock tree, so
@@ -436,7 +438,7 @@ What is not signed off
 ----------------------
 
 The sign-off command signs off the tile on its own. At the top its IR check
-draws each tile's 21.9 mW at the middle of the tile's supply pins, which
+draws each tile's 23.1 mW at the middle of the tile's supply pins, which
 reads above the top's 2% share. That item stays open as a ``tool:`` row in
 ``signoff/pending``, and ``scripts/flat_ir.tcl`` stands in for it by drawing
 the tile's current along its pins from the tile's own power map. The SRAM

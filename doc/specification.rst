@@ -412,16 +412,17 @@ shift      10 ns       6 ns                   4 ns
 
 The budgets count from one reference per clock and corner, the mean arrival
 at the tile's own registers, which the tile's constraints take from the
-register nearest that mean. The figures below are from the routed tile of
-run tile-route-3 with the sign-off extraction (run tile-signoff-6), from the
-clock pin, midway between the early and late arrivals. The hand-off views carry the tile's constraints with these
-figures resolved.
+register nearest that mean. The figures below are the mean register
+arrivals from the clock pin on the routed tile of run tile-route-7, with the
+flow's extraction and one corner a session, as the tile's timing views take
+them. The hand-off views carry the tile's constraints with these figures
+resolved.
 
 ==========  ==========  ==========  ==========
 Clock       SS          TT          FF
 ==========  ==========  ==========  ==========
-clk         205.6 ps    149.6 ps    118.8 ps
-ring_clk    69.6 ps     50.9 ps     40.9 ps
+clk         184.3 ps    137.8 ps    111.8 ps
+ring_clk    59.6 ps     44.9 ps     37.1 ps
 ==========  ==========  ==========  ==========
 
 At the top the slice's own port budgets count in the same way from the mean

@@ -120,6 +120,15 @@ tile-route-7     tile      clock tree    +36.6      0          +12.9     not rou
 tile-route-7     tile      route         +45.8      0          +12.2     0            0      27,855  tile-route-7
 tile-signoff-9   tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
 tile-signoff-10  tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
+tile-signoff-11  tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
+top-route-23     top       placement     +55.2      0          +16.3     not routed   none   28,986  top-route-23
+top-route-23     top       global route  +73.2      0          -4.4      0            none   none    top-route-23
+top-route-23     top       final         +20.6      0          +4.5      0            0      37,517  top-route-23
+top-route-23     top       hold ECO      +21.7      0          +8.2      0            0      37,517  top-route-23
+top-signoff-13   top       sign-off      +21.1      0          +8.2      none         0      37,517  top-route-23
+top-signoff-14   top       sign-off      +21.1      0          +8.2      none         0      37,517  top-route-23
+flat-timing-11   both      flat timing   +21.4      0          +8.2      none         none   none    top-route-23
+views-3          both      views         +21.1      0          +8.2      none         none   none    top-route-23
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -272,4 +281,11 @@ the drain's jump. Run tile-route-7 builds the tile of that freeze, with the
 chains ordered by clock leaf, the flops' output inverters shrunk and a new
 M5 grid. Run tile-route-6, the same without the inverters, was stopped in
 detailed routing. Run tile-signoff-9 failed the gate-level bench on a race
-in the bench, and tile-signoff-10 gives SIGNOFF PASS.
+in the bench, and tile-signoff-10 gives SIGNOFF PASS, as does
+tile-signoff-11 with ``--release``. Run top-route-23 builds the slice on
+that tile, with 10 ps more hold asked at its north inputs in the flow. Its
+global route and final rows include that extra hold, and its hold ECO row is
+the stage's own timing with the test pins held. Run top-signoff-13 gives
+SIGNOFF OPEN with the ``tool:`` IR row alone open, and top-signoff-14, with
+``--release``, fails on that row. Runs flat-timing-11 and views-3 time the
+slice flat and load its hand-off views.

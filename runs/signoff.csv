@@ -2,20 +2,20 @@ name,figure,value
 edp_slice,bench_merge_width,4
 edp_slice,bench_row_beats_per_kcycle,1000
 edp_slice,bench_sort_cycles,1946
-edp_slice,cell_area_um2,6040.86
+edp_slice,cell_area_um2,6027.36
 edp_slice,core_area_um2,82555.2
 edp_slice,die_area_um2,82675.1
 edp_slice,excepted_endpoints,172
 edp_slice,exceptions,9
-edp_slice,hold_slack_ns,0.003238
+edp_slice,hold_slack_ns,0.008185
 edp_slice,max_delays_ns,14.8889
 edp_slice,period_ns,0.8889
-edp_slice,power_mw,117.187
-edp_slice,setup_slack_ns,0.024348
+edp_slice,power_mw,115.659
+edp_slice,setup_slack_ns,0.021142
 edp_slice,sort_cycles_over_bound,-358
 edp_slice,synth_cells,26341
 edp_slice,timed_endpoints,40814
-edp_slice,wire_length_um,598543
+edp_slice,wire_length_um,481295
 edp_tile,bench_merge_width,4
 edp_tile,bench_row_beats_per_kcycle,1000
 edp_tile,bench_sort_cycles,1946

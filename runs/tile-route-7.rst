@@ -104,6 +104,11 @@ run's one new survivor (the drain's row index losing its top bit)::
     PASS  mutants      2 of 2 items passed, 603 s
     SIGNOFF PASS edp_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Run tile-signoff-11, the same with ``--release``, judged the record check
+against the figures just written too::
+
+    SIGNOFF PASS edp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 =================================  ===============  ===============
 Figure                             tile-route-5     tile-route-7
 =================================  ===============  ===============

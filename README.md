@@ -8,14 +8,20 @@ token's 2,048-bit activation shard into the expert buffer at one 512-bit beat
 per cycle. Four hardened sorting tiles (`edp_tile`, three SRAMs each) sit in
 mirrored pairs around a flat spine in the top `edp_slice`.
 
-![The slice as built in run top-route-22: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
+![The slice as built in run top-route-23: the four tiles, the spine's cells shaded by density, and the clock trunk and H-tree in red with their buffers in yellow](runs/edp_slice_clock.png)
 
-The design is built from the RTL freeze of commit 6c657e6 and signed off as
+The design is built from the RTL freeze of commit 56be214 and signed off as
 far as the sign-off command can serve it. The tile partition `edp_tile`
-gives SIGNOFF PASS on its own, with `--release` too (runs tile-route-5 and
-tile-signoff-8). The top `edp_slice` (run top-route-22) gives SIGNOFF OPEN with 29 checks passing and only IR drop open (run top-signoff-12). That check draws each tile's current at the middle of its supply pins, so it stands as a `tool:` row in `signoff/pending`, and the project's flat drop check stands in for it. Three of the project's own checks miss on the new freeze and stand in `signoff/pending` too, as Known weaknesses gives. `make views` builds the hand-off views for
-chip integration, and the integration notes in `doc/integration.rst` give
-what the views do not say.
+gives SIGNOFF PASS on its own, with `--release` too (runs tile-route-7,
+tile-signoff-10 and tile-signoff-11). The top `edp_slice` (run
+top-route-23) gives SIGNOFF OPEN with 29 checks passing and only IR drop
+open (run top-signoff-13). That check draws each tile's current at the
+middle of its supply pins, so it stands as a `tool:` row in
+`signoff/pending`, the project's flat drop check stands in for it, and the
+top fails `signoff run --release` on it alone (run top-signoff-14). Every
+project check passes on this build. `make views` builds the hand-off views
+for chip integration, and the integration notes in `doc/integration.rst`
+give what the views do not say.
 
 ## Release 1.0
 
@@ -55,115 +61,105 @@ The integration notes (`doc/integration.rst`) give the clock phase at each
 port group per corner, the pins, the power pads, the H-tree, the scan chains,
 the ring, the resets and what is not signed off.
 
-## The new RTL freeze
+## Changes since release 1.0
 
-The RTL freeze of commit 6c657e6 mends three faults that simulation at the
-slice's ports found in the freeze of release 1.0 (run freeze-2, design
-review DR-32 to DR-34). Long runs of dropped keys that met at batch ends, or
-followed one another in different tiles, left the expert buffer without a
-write for 808 cycles over two batches, 902 beats per 1,000 cycles. STATUS and TILE_STATUS read a stale sample or 0x0000 during a clk
-reset, and 0x0000 for up to 15 ring cycles after a ring reset. Both levels
-were laid out again from synthesis on it. The tile is run tile-route-5 and
-gives SIGNOFF PASS with 28 checks (run tile-signoff-8), and with
-`--release` too. The slice is run top-route-22 on that tile, and its
-sign-off is run top-signoff-12. It gives SIGNOFF OPEN with 29 checks passing and only its `tool:` IR row open, after a hold ECO by threshold swaps mended one input path.
+Release 1.0 rests on the RTL freeze of commit 36b586c. The present freeze
+changes the tile's drain and expert blocks and the spine's stream queues,
+so that runs of dropped keys cost the expert buffer no write, and keeps
+STATUS and TILE_STATUS at their reset values and samples around either
+reset (design review DR-32 to DR-36, runs freeze-2 and freeze-3). Both
+levels were laid out again from synthesis on it.
 
-| Figure | Release 1.0 (release-1) | New freeze | Run |
+| Figure | Release 1.0 (release-1) | Now | Run |
 |---|---|---|---|
-| Write rate, dropped-key runs meeting | 902.2 to 996.5 per 1,000 cycles | 1,000.0 in every case | freeze-2, dropped_runs |
+| Write rate, dropped-key runs meeting | 902.2 to 996.5 per 1,000 cycles | 1,000.0 in every case | freeze-3, dropped_runs |
 | STATUS during a clk reset, after a ring reset | stale sample or 0x0000 | 0x0004, and the clk domain's sample | freeze-2, status_reset |
-| Tile cells after synthesis | 21,883 | 24,322 | freeze-2 |
-| Tile sign-off command | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, and with `--release` | tile-signoff-8 |
-| Tile setup at SS, sign-off extraction | +1.5 ps | +35.4 ps | tile-signoff-8 |
-| Tile hold at FF, sign-off extraction | +2.3 ps | +7.8 ps | tile-signoff-8 |
-| Tile register arrival spread at SS | 143.5 ps | 28.2 ps | tile-route-5 |
-| Tile hold buffers | 7.90%, 4,091 | 6.67%, 3,792 (6% aimed at, missed) | tile-route-5 |
-| Shapes past the outline | up to 23 nm | none | tile-route-5, top-route-22 |
-| Slice cells after synthesis | 26,162 | 26,341 | freeze-2 |
-| Top sign-off command | SIGNOFF OPEN, open `ir` (`tool:`) | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`) | top-signoff-12 |
-| Top setup at SS, sign-off extraction | +65.4 ps | +24.3 ps | top-signoff-12 |
-| Top hold at FF, sign-off extraction | +5.8 ps | +3.2 ps | top-signoff-12 |
-| Top hold buffers | 6.43%, 5,302 | 5.56%, 4,609 buffers | top-route-22 |
-| Top static drop, flat check | 1.53% VDD, 1.96% VSS | 1.60% VDD, 2.10% VSS | top-route-22 |
-| Flat setup at SS, func | +5.5 ps | +24.3 ps | flat-timing-10 |
-| Flat hold at FF, func and shift | +2.3 ps | +3.7 ps in func, -2.7 ps in shift on one input path (pending row) | flat-timing-10 |
-| Skew over every flop, clk | 79.8 ps | 69.1 ps | flat-timing-10 |
+| Tile cells after synthesis | 21,883 | 24,203 | tile-route-7 |
+| Tile utilization, routed | 56.7% | 57.4% | tile-route-7 |
+| Tile setup and hold, sign-off | +1.5 ps, +2.3 ps | +45.8 ps, +12.2 ps | tile-signoff-10 |
+| Tile hold buffers | 7.90%, 4,091 | 2.85%, 1,513 | tile-route-7 |
+| Slice cells after synthesis | 26,162 | 26,341 | top-route-23 |
+| Top setup and hold, sign-off | +65.4 ps, +5.8 ps | +21.1 ps, +8.2 ps | top-signoff-13 |
+| Flat hold at FF, func and shift | +2.3 ps | +8.2 ps in both | flat-timing-11 |
+| Static drop, flat check, VDD and VSS | 1.99%, 2.48% | 1.86%, 2.36% | top-route-23 |
+| Skew over every flop, clk | 79.8 ps | 46.9 ps | flat-timing-11 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 6c657e6, the last commit that changed `rtl/`.
-It replaces the freeze at commit 36b586c, on which release 1.0 and the
-candidates toward 1.1 were built. The new freeze lets a tile jump over
-blocks of rows that hold only an expert it leaves out, lets the spine drop
-a full expert's keys from all four tile streams at once, and keeps STATUS
-and TILE_STATUS at their reset values through a clk reset and at their
-sample through a ring reset (run freeze-2, design review DR-32 to DR-34).
-The bench runs dropped_runs and status_reset fail on the old freeze and
-pass on the new one. The design was laid out again from synthesis, so no
-ECO script or metal change belongs to it. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit 56be214, the last commit that changed `rtl/`.
+It replaces the freeze at commit 6c657e6 and mends the tile drain's jump,
+which could pass rows of a batch two behind the reads and ranked keys too
+low after it (design review DR-35 and DR-36). The drain parts of the bench
+run dropped_runs fail on the old freeze and pass on the new one (run
+freeze-3). The design was laid out again from synthesis, so no ECO script
+or metal change belongs to it. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Status
 
 Each row names the run behind its figure. The tile's rows come from run
-tile-route-5 and its sign-off tile-signoff-8, the slice's from run
-top-route-22 and its sign-off top-signoff-12, all on the RTL freeze of
-commit 6c657e6. All timing has scan flops, 5% derates and 27 ps of setup
+tile-route-7 and its sign-off tile-signoff-10, the slice's from run
+top-route-23 and its sign-off top-signoff-13, all on the RTL freeze of
+commit 56be214. All timing has scan flops, 5% derates and 27 ps of setup
 uncertainty, with the clock trees propagated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench, both levels | every run passes | 12 of 12 runs pass at each level | tile-signoff-8, top-signoff-12 |
-| Row beats per 1,000 cycles | at least 1,000 | 1,000, and 1,000.0 in every dropped_runs case | freeze-2, workload and dropped_runs runs |
-| Sort cycles, 4,096 keys | at most 2,304 at W = 4 | 1,946 | tile-signoff-8, sort_time run |
-| Mutants caught, slice | 85% and 70% of control | 96.7% and 80% | top-signoff-12 |
-| Mutants caught, tile | 85% and 70% of control | 96.7% and 90% | tile-signoff-8 |
-| Line and branch coverage, slice | 90% each | 100% and 99.8% | top-signoff-12 |
-| Tile cells | about 22,000 planned | 24,322 after synthesis | tile-route-5 |
-| Spine cells | about 15,000 planned, 30,000 ceiling | 26,341 after synthesis | top-route-22 |
-| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 with `--release` | tile-signoff-8 |
-| Tile setup and hold, sign-off extraction | 0 ps or better | +35.4 ps at SS, +7.8 ps hold at FF | tile-signoff-8 |
-| Tile static IR drop, sign-off | 1% | 0.48% VDD, 0.66% VSS | tile-signoff-8 |
-| Tile power, workload | none set | 23.2 mW (estimate, the SRAMs from their abstract) | tile-signoff-8 |
-| Tile utilization | 53% | 55.5% placed, 59.3% routed, over the 5-point band (pending row) | tile-route-5, `scripts/check_floorplan.tcl` |
-| Tile clock arrival at SS | 250 ps target | 210.6 ps mean over its registers, spread 28.2 ps | tile-route-5, `scripts/tile_clock.tcl` |
-| Channel between tiles | at most 10 um | 8.31 um | place-1 |
-| SLVT share, tile and top | at most 35% | 0.28% of tile cells, 6.87% of top cell area | tile-route-5, top-route-22, `scripts/check_cells.tcl` |
-| Hold buffers, tile | under 8% of cell area | 6.67%, 3,792 buffers | tile-route-5, `scripts/check_cells.tcl` |
-| Hold buffers, top | under 8% of cell area | 5.56%, 4,609 buffers | top-route-22, `scripts/check_cells.tcl` |
-| Top detailed-route violations | 0 | 0 after the route, 0 after the timing ECO's route; the hold ECO moves no wire | top-route-22 |
-| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`) | top-signoff-12 |
-| Top setup and hold, sign-off extraction | 0 ps or better | +24.3 ps setup, +3.2 ps hold at FF | top-signoff-12 |
-| Top slew | 0.32 ns | 0 pins over, worst 0.298 ns at SS | top-signoff-12 |
-| Top static IR drop, sign-off | 2% | 3.27% VDD, 3.81% VSS (`tool:` row) | top-signoff-12 |
-| Top static drop, feed pads to tile pins | 2% | 1.60% VDD, 2.10% VSS | top-route-22, `scripts/flat_ir.tcl` |
-| Static IR drop, flat | 3% | 2.99% VDD, 3.37% VSS, over the limit at VSS (pending row) | top-route-22, `scripts/flat_ir.tcl` |
-| Flat setup at SS, func | 0 ps or better | +24.3 ps | flat-timing-10 |
-| Flat hold at FF, func and shift | 0 ps or better | +3.7 ps in func, -2.7 ps in shift on one input path (pending row) | flat-timing-10 |
-| Tap arrival spread | 20 ps | 0.6 ps at SS | flat-timing-10 |
-| Insertion delay, clk pin to any flop | 595 ps | 474.6 ps at SS, 508.2 ps late | flat-timing-10 |
-| Skew over both levels, clk | 100 ps | 69.1 ps | flat-timing-10 |
-| Skew over both levels, ring_clk | 100 ps | 28.0 ps, insertion 241.8 ps | flat-timing-10 |
-| Scan shift, routed netlists | every chain flushes | 5 of 5 tile chains; the top's flush did not finish its compile within 15 minutes beside sign-off and was not run | top-route-22, `scripts/scan_shift.sh` |
-| Four-state reset check | no control output unknown | passes | top-route-22, `scripts/reset_xcheck.sh` |
-| Hand-off views, loaded as an integrator would | equal to sign-off | not rebuilt on the new freeze | views-2 on the old freeze |
+| Bench, both levels | every run passes | 12 of 12 runs pass at each level, at RTL and gate level | tile-signoff-10, top-signoff-13 |
+| Row beats per 1,000 cycles | at least 1,000 | 1,000, and 1,000.0 in every dropped_runs case | freeze-3, workload and dropped_runs runs |
+| Sort cycles, 4,096 keys | at most 2,304 at W = 4 | 1,946 | tile-signoff-10, sort_time run |
+| Mutants caught, slice | 85% and 70% of control | 96.7% and 85% | top-signoff-13 |
+| Mutants caught, tile | 85% and 70% of control | 96.7% and 95% | tile-signoff-10 |
+| Line and branch coverage, slice | 90% each | 100% and 99.8% | top-signoff-13 |
+| Line and branch coverage, tile | 90% each | 100% and 100% | tile-signoff-10 |
+| Tile cells | about 22,000 planned | 24,203 after synthesis | tile-route-7 |
+| Spine cells | about 15,000 planned, 30,000 ceiling | 26,341 after synthesis | top-route-23 |
+| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 with `--release` | tile-signoff-10, tile-signoff-11 |
+| Tile setup and hold, sign-off extraction | 0 ps or better | +45.8 ps at SS, +12.2 ps hold at FF | tile-signoff-10 |
+| Tile static IR drop, sign-off | 1% | 0.20% VDD, 0.22% VSS | tile-signoff-10 |
+| Tile static drop at default activity | 1% | 0.44% VDD, 0.49% VSS | tile-route-7, `scripts/flat_ir.tcl` |
+| Tile power, workload | none set | 23.1 mW (estimate, the SRAMs from their abstract) | tile-signoff-10 |
+| Tile utilization | 53%, within 5 points | 54.3% placed, 57.4% routed | tile-route-7, `scripts/check_floorplan.tcl` |
+| Tile clock arrival at SS | 250 ps target | 211.0 ps mean over its registers, spread 35.8 ps | tile-route-7, `scripts/tile_clock.tcl` |
+| Channel between tiles | at most 10 um | 8.31 um | top-route-23, `scripts/check_floorplan.tcl` |
+| SLVT share, tile and top | at most 35% | 0.38% of tile cells, 6.80% of top cell area | tile-route-7, top-route-23, `scripts/check_cells.tcl` |
+| Hold buffers, tile | under 8% of cell area | 2.85%, 1,513 buffers | tile-route-7, `scripts/check_cells.tcl` |
+| Hold buffers, top | under 8% of cell area | 6.33%, 5,232 buffers | top-route-23, `scripts/check_cells.tcl` |
+| Top detailed-route violations | 0 | 0 after the route, 0 after the timing ECO's route; the hold ECO moves no wire | top-route-23 |
+| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`); `--release` fails on it | top-signoff-13, top-signoff-14 |
+| Top setup and hold, sign-off extraction | 0 ps or better | +21.1 ps setup, +8.2 ps hold at FF | top-signoff-13 |
+| Top slew | 0.32 ns | 0 pins over, worst 0.267 ns at SS | top-signoff-13 |
+| Top static IR drop, sign-off | 2% | 3.25% VDD, 3.87% VSS (`tool:` row) | top-signoff-13 |
+| Top static drop, feed pads to tile pins | 2% | 1.42% VDD, 1.87% VSS | top-route-23, `scripts/flat_ir.tcl` |
+| Static IR drop, flat | 3% | 1.86% VDD, 2.36% VSS | top-route-23, `scripts/flat_ir.tcl` |
+| Flat setup at SS, func | 0 ps or better | +21.4 ps | flat-timing-11 |
+| Flat hold at FF, func and shift | 0 ps or better | +8.2 ps in both | flat-timing-11 |
+| Tap arrival spread | 20 ps | 0.1 ps at SS | flat-timing-11 |
+| Insertion delay, clk pin to any flop | 595 ps | 447.5 ps at SS, 476.8 ps late | flat-timing-11 |
+| Skew over both levels, clk | 100 ps | 46.9 ps | flat-timing-11 |
+| Skew over both levels, ring_clk | 100 ps | 42.0 ps, insertion 270.0 ps | flat-timing-11 |
+| Scan shift, routed netlists | every chain flushes | 5 of 5 tile chains, 9 of 9 top chains | tile-route-7, top-route-23, `scripts/scan_shift.sh` |
+| Four-state reset check | no control output unknown | passes | top-route-23, `scripts/reset_xcheck.sh` |
+| Hand-off views, loaded as an integrator would | equal to sign-off | within 0.04 ps in every mode and corner, pins and outlines equal | views-3, `scripts/load_views.sh` |
 
 Every open item of the sign-off command and of the project's own checks
 stands in `signoff/pending` with its figure. Run records and the table of
-runs are in `runs/`.
+runs are in `runs/`. What ran on this build was each stage of `make tile`
+and `make top`, the sign-off command at each level with and without
+`--release`, every script in the table below, and `make views`. A whole
+`make signoff` from a clean checkout has not run on this RTL freeze.
 
 ## Known weaknesses
 
 - The sign-off command's IR check draws each tile's power at the middle of
-  its supply pins, so the top's share reads 3.27% VDD, 3.81% VSS against 2%
-  (run top-signoff-12). The project's flat check, which draws the tile's
-  current along its pins by the tile's own power map, reads 1.60% VDD, 2.10% VSS.
-  This stands as a `tool:` row in `signoff/pending`, and the top fails
-  `signoff run --release` on it.
-- The tile's utilization is 59.3% of its core when routed (55.5% placed),
-  over the planned 53% with its 5-point band. The new RTL freeze adds 1,649
-  cells of expert blocks, and the tile keeps its planned outline so that
-  the top's floorplan stands. The miss stands in `signoff/pending`.
+  its supply pins, so the top's share reads 3.25% VDD, 3.87% VSS against 2%
+  (run top-signoff-13). The project's flat check, which draws the tile's
+  current along its pins by the tile's own power map, reads 1.42% VDD,
+  1.87% VSS. This stands as a `tool:` row in `signoff/pending`, and the top
+  fails `signoff run --release` on it.
+- The tile routes at 57.4% of its core, 0.6 points inside the floorplan
+  check's 5-point band around 53%. The expert blocks take 1,649 cells, and
+  the tile keeps its planned outline so that the top's floorplan stands.
 - The mutant runs pass their bars but leave survivors that no test from
   the ports can see (run freeze-2 gives each argument). `full_a` stuck at 0
   in the tile's run fetch only lets it read a few rows sooner, and
@@ -183,27 +179,21 @@ runs are in `runs/`.
   and a frame inside the ring then leaves after a ring reset of one edge.
   The interface gives the ring's reset rules for normal operation only.
 - Flat timing uses the flow's extraction, which leaves out via resistance.
-- The tile's hold buffers take 6.67% of its cell area (run tile-route-5),
-  against the requirement's 8% and the 6% aimed at, 5.13% of it on scan
-  hops that cross clock leaves. Ordered by leaf after the tree, the chains
-  took 2.75% (run tile-route-2), but the sign-off command's RTL check then
-  failed to pair 13 registers whose synthesised names differ from the RTL's,
-  on a netlist that differs from a passing one only in its scan inputs, so
-  the tile keeps its chains in their order by location.
 - The timing views give one clock-to-output arc for each output. The fast
   view holds the earliest arrival, for hold, and the slow and typical views
   the latest, for setup, so fast-corner setup through a view reads a little
   early. The five reset-gated outputs of the slice keep a combinational arc
   from the reset with its latest delay only.
 - The timing ECO routes the whole die again after any repair, which costs
-  about 30 minutes at the top. It times the nets that its hold repair
-  changes with no wire, which costs about 250 more hold buffers than a
-  placement estimate. On run top-route-22 the whole-die route still cost
-  input paths their hold, so a hold ECO follows it and routes only the
-  nets around its new buffers.
-- The `ring_clk` taps spread 35.0 ps over the four tiles (run
-  flat-timing-10). No limit is set for them, and the flat timing script
+  about 25 minutes at the top and took 53 ps of setup on the flow's estimate
+  in run top-route-23. It times the nets that its hold repair changes with
+  no wire, which costs about 250 more hold buffers than a placement
+  estimate. A hold ECO by threshold swaps follows it and moves no wire.
+- The `ring_clk` taps spread 33.4 ps over the four tiles (run
+  flat-timing-11). No limit is set for them, and the flat timing script
   reports the figure only.
+- The tile's flat drop rests on the STA's default activity, 41.3 mW a tile,
+  not on a workload.
 - The north and south pins stand in a 59 um span over the spine, 1,041 of
   them on the north edge, so the neighbours must bring those buses in from
   directly north and south through a channel (design review DR-24 to
@@ -231,8 +221,8 @@ checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a turned SRAM and on each kind
 of shape planted past the die's edge), and the top's synthesis with its
-early sign-off. On commit 0287563 it passed in 9 minutes in a fresh clone
-with an empty home folder, while the tile's routing shared the machine.
+early sign-off. On commit 31998b5 it passed in 9 minutes in a fresh clone
+with an empty home folder, while the top's routing shared the machine.
 
 ## Building
 
@@ -281,4 +271,5 @@ make and Tcl. No package named in the requirements was missing.
 | `doc/interface.rst` | Ports, registers, ring frames, resets and the outcome where requests meet |
 | `doc/integration.rst` | Notes for chip integration |
 | `doc/design_review.rst` | The review findings, their fixes and the tests that cover them |
+| `doc/verification.rst` | The bench's runs and what each checks |
 | `runs/` | The table of runs and a record of each run that decided something |

@@ -43,7 +43,7 @@ registers       Every register of every node, the clamps, frames that pass
                 unchanged, STATUS while a batch sorts, and the counts' wrap
 pad_keys        Keys equal to the pad word, and equal keys
 dropped_runs    Runs of dropped keys where whole tile shares of one expert
-                meet, at one write per cycle, in cases a to e. Then the
+                meet, at one write per cycle, in cases a to f. Then the
                 drain parts, which check kept keys of later batches at the
                 slice's and the tile's ports, and ranks after a skip and
                 in long shares at the tile's ports
@@ -51,14 +51,42 @@ status_reset    STATUS and TILE_STATUS during a clk reset and after a ring
                 reset
 ==============  ============================================================
 
+Case f of dropped_runs
+----------------------
+
+Cases a to e run batches of 4,096 keys, whose tile shares need 7 merge
+passes. A tile starts each batch in its lowest free SRAM, and an odd pass
+count leaves the sorted share in the second SRAM it took, so these shares
+drain from SRAM B and C in turn and never from SRAM A. SRAM A holds a sorted
+share only after an even pass count, so its longest share is 512 keys. Left
+out without the jump, such a share costs at most 128 cycles, one row per
+cycle. Even at a batch end that stays below the 296 cycles of writes that a
+full kept queue holds, so no batch that starts with a full queue can show
+whether the drain jumps in SRAM A.
+
+Case f runs four batches at CAPACITY 16 of 4,096, 2,048, 4,096 and 4,096
+keys, in which tile 2 drains from SRAM B, A, C and B. In every batch tile 2's
+share is all expert 0 at low priority, and each other tile holds 16 keys of
+expert 0 at high priority, so that tile 2 leaves its whole share out. The
+first batch has only expert 0 and keeps 16 keys, so the second batch, the one
+in SRAM A, starts its writes with an empty kept queue. Its 16 kept keys of
+expert 0 give 64 write cycles. They cover the 16 cycles of those keys and a
+stretch of about 25 cycles, as Specification of ILFRACOMBE-EDP, section Kept
+queue, derives for every expert that fills. They do not cover the 124 rows of
+the rest of the share left out one row per cycle, so a drain that does not
+jump in SRAM A leaves a write gap of about 100 cycles. The case holds to the
+same rule as the others, at least 1,000 write beats per 1,000 cycles over
+the second and third batches and over the third and fourth.
+
 Drain parts of dropped_runs
 ---------------------------
 
 After its cases a to e and their figures, ``dropped_runs`` goes on with
 three drain parts, which check the same tile drain where it skips
 left-out keys. Each part reports its own errors. The case file of
-``dropped_runs`` holds the batches of the cases first and those of
-``drain_batches`` after them. You can run a part alone with the name in the
+``dropped_runs`` holds the batches of cases a to e first, those of
+``drain_batches`` after them and those of case f last. The bench runs case f
+after case e. You can run a part alone with the name in the
 table below, or all three with ``+test=drain``. These names are not in the
 sign-off's list.
 

@@ -617,6 +617,43 @@ def drain_batches():
     return batches
 
 
+# Batch sizes of case f. Each batch starts in the lowest free SRAM, and an odd
+# pass count leaves the sorted share in the second SRAM, so SRAM A holds only
+# shares of 6 passes or fewer. A 2,048-key batch after a 4,096-key one leaves
+# tile 2's sorted share in A, and the four batches drain from B, A, C and B.
+# From a full kept queue even a run of 128 rows, left out one row per cycle,
+# fits in the 296 queued cycles. So the batch in A follows one that keeps 16
+# keys and starts with an empty queue. Expert 0's 16 kept keys then give 64
+# write cycles, which cover their own 16 cycles and a stretch of about 25, but
+# not a run of 124 rows.
+SRAM_SIZES = (4096, 2048, 4096, 4096)
+
+
+def sram_batch(rng, size, light):
+    """Tile 2's share all expert 0 below 16 keys of high priority in each other tile
+
+    A light batch has only expert 0, so that it keeps 16 keys and the next
+    batch starts with an empty kept queue. The other batches fill the other
+    tiles with experts 1 to 63.
+    """
+    share = size // TILES
+    fill = [0] if light else list(range(1, EXPERTS))
+    shares = []
+    for tile in range(TILES):
+        if tile == 2:
+            named = [(0, share) + DROPPED_LOW]
+        else:
+            named = [(0, 16) + DROPPED_HIGH]
+        shares.append(named_share(rng, named, fill, share))
+    return Batch(interleave(shares), 16)
+
+
+def sram_batches():
+    """Batches of case f, which the case file holds after the drain draws"""
+    rng = SplitMix(1014)
+    return [sram_batch(rng, size, index == 0) for index, size in enumerate(SRAM_SIZES)]
+
+
 def case_dropped_runs():
     rng = SplitMix(1011)
     batches = []
@@ -629,9 +666,14 @@ def case_dropped_runs():
 
     # Append the drain draws, with their own generator so that the layouts stay as they are
     batches += drain_batches()
+
+    # Append case f after the drain draws, so that the drain part keeps its batch indices
+    batches += sram_batches()
     return ("runs of dropped keys, four batches of 4,096 keys for each layout, at CAPACITY 16 unless named (%s). "
             "Then eight draws of three queued batches at CAPACITY 4 for the drain part: 256 keys whose tile 2 share "
-            "ends on a row left out by rank, then 16 keys, then 64, 32 or 48 keys" % names), batches
+            "ends on a row left out by rank, then 16 keys, then 64, 32 or 48 keys. Then case f at CAPACITY 16: "
+            "batches of 4,096, 2,048, 4,096 and 4,096 keys with tile 2 all expert 0, so that tile 2 drains SRAM B, "
+            "A, C and B, the first batch keeping only 16 keys" % names), batches
 
 
 def case_status_reset():

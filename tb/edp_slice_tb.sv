@@ -1589,16 +1589,21 @@ module edp_slice_tb;
 
   // Runs of dropped keys where whole tile shares of one expert meet
 
-  // Layouts of the dropped_runs case, four batches each, in the model's order
-  localparam int DROPPED_LAYOUTS = 7;
+  // Layouts of the dropped_runs case, four batches each, in the model's order. The case holds
+  // the first seven before the drain draws and case f after them.
+  localparam int DROPPED_LAYOUTS = 8;
+  localparam int EARLY_LAYOUTS = 7;
   localparam int DROPPED_BATCHES = 4;
 
   // Draws of the drain part, three batches each, which follow the layouts in the case
   localparam int DRAIN_DRAWS = 8;
   localparam int DRAIN_BATCHES = 3;
-  localparam int DRAIN_FIRST = DROPPED_LAYOUTS * DROPPED_BATCHES;
-  localparam int DROPPED_CASE_BATCHES = DRAIN_FIRST + DRAIN_DRAWS * DRAIN_BATCHES;
+  localparam int DRAIN_FIRST = EARLY_LAYOUTS * DROPPED_BATCHES;
   localparam int DRAIN_STALL = 3000;
+
+  // Batches of case f, which follow the drain draws in the case
+  localparam int SRAM_FIRST = DRAIN_FIRST + DRAIN_DRAWS * DRAIN_BATCHES;
+  localparam int DROPPED_CASE_BATCHES = SRAM_FIRST + DROPPED_BATCHES;
 
   // Write-free stretches between writes, for the report of dropped_runs
   longint gap_first [$];
@@ -1676,17 +1681,18 @@ module edp_slice_tb;
       "b, tiles 0 and 1 all expert 20 and 21",
       "c, tiles 0, 1 and 2 all expert 20, 21 and 22",
       "d, every expert full at CAPACITY 9 with its surplus in all four tiles",
-      "e, tiles 0, 1 and 2 all expert 63"
+      "e, tiles 0, 1 and 2 all expert 63",
+      "f, tile 2 all expert 0 from SRAM B, A, C and B"
     };
     int first;
     latency_min = 32;
     latency_max = 32;
     gap_percent = 0;
     check_dropped_case();
-    note("runs of dropped keys: four batches of 4,096 keys back to back for each layout, read latency 32");
+    note("runs of dropped keys: four batches back to back for each layout, read latency 32");
     track_gaps = 1'b1;
     for (int layout = 0; layout < DROPPED_LAYOUTS; layout++) begin
-      first = DROPPED_BATCHES * layout;
+      first = (layout < EARLY_LAYOUTS) ? DROPPED_BATCHES * layout : SRAM_FIRST;
       note($sformatf("dropped_runs case %s: batches %0d to %0d", layouts[layout], first, first + DROPPED_BATCHES - 1));
 
       // Each measured batch keeps more than the sort can cover, so it must be written at one beat per cycle
@@ -1695,12 +1701,19 @@ module edp_slice_tb;
           fail_now($sformatf("batch %0d keeps %0d keys, too few to hold the write rate", batch, kept_count(batch)));
         end
       end
-      start_batches_together(first, first + DROPPED_BATCHES - 1);
+      // Start case f with a BATCH_SIZE write before each batch whose size changes
+      if (layout < EARLY_LAYOUTS) begin
+        start_batches_together(first, first + DROPPED_BATCHES - 1);
+      end else begin
+        start_batches_queued(first, first + DROPPED_BATCHES - 1);
+      end
       wait_done();
 
       // Measure the figure over the second and third batches, and the same rate over the third and fourth.
       // A tile's sorted share sits in another SRAM in each batch, and only the batch end inside a
-      // window can cost writes, so the two windows judge the drain of two different SRAMs.
+      // window can cost writes, so the two windows judge the drain of two different SRAMs. Case f
+      // differs. Its second batch, the one that tile 2 drains from SRAM A, starts the first window
+      // with an empty kept queue, so its first stretch can cost writes too.
       check_write_window(layouts[layout], first + 1, "row_beats_per_kcycle");
       check_write_window(layouts[layout], first + 2, "rate over the third and fourth batches");
       gap_first.delete();

@@ -64,19 +64,28 @@ cycle. Even at a batch end that stays below the 296 cycles of writes that a
 full kept queue holds, so no batch that starts with a full queue can show
 whether the drain jumps in SRAM A.
 
-Case f runs four batches at CAPACITY 16 of 4,096, 2,048, 4,096 and 4,096
-keys, in which tile 2 drains from SRAM B, A, C and B. In every batch tile 2's
-share is all expert 0 at low priority, and each other tile holds 16 keys of
-expert 0 at high priority, so that tile 2 leaves its whole share out. The
-first batch has only expert 0 and keeps 16 keys, so the second batch, the one
-in SRAM A, starts its writes with an empty kept queue. Its 16 kept keys of
-expert 0 give 64 write cycles. They cover the 16 cycles of those keys and a
-stretch of about 25 cycles, as Specification of ILFRACOMBE-EDP, section Kept
-queue, derives for every expert that fills. They do not cover the 124 rows of
-the rest of the share left out one row per cycle, so a drain that does not
-jump in SRAM A leaves a write gap of about 100 cycles. The case holds to the
-same rule as the others, at least 1,000 write beats per 1,000 cycles over
-the second and third batches and over the third and fourth.
+Case f runs four batches of 4,096, 2,048, 4,096 and 4,096 keys, in which
+tile 2 drains from SRAM B, A, C and B. The first batch runs at CAPACITY 16
+with only expert 0. Tile 2's share is all expert 0 at low priority, each
+other tile holds 16 keys of it at high priority, and the batch keeps 16
+keys, so the second batch, the one in SRAM A, starts its writes with an
+empty kept queue. The other three batches run at CAPACITY 9, the least at
+which a batch can keep the 576 keys that hold the write rate. Tile 2's share
+holds 20 keys of expert 0, a run of expert 1 at low priority and 4 keys of
+expert 63, and each other tile holds 16 keys of expert 1 at high priority,
+so that tile 2 leaves the run out. The 18 kept keys of experts 0 and 1 give
+72 write cycles, which do not cover the run's 122 rows left out one row per
+cycle, so a drain that does not jump in SRAM A leaves a write gap of about
+80 cycles.
+
+Tile 2's keys arrive in sorted order, so each merge pass takes its first run
+before its second. The last pass then writes SRAM A from its second row to
+its last without a pause, and the rows around that pause hold expert 0. A
+tile that takes the expert of each block's last key from anything but the
+rows it writes therefore marks no block of the run in SRAM A, and shows the
+same gap. The case holds to the same rule as the others, at least 1,000
+write beats per 1,000 cycles over the second and third batches and over the
+third and fourth.
 
 Drain parts of dropped_runs
 ---------------------------

@@ -623,29 +623,47 @@ def drain_batches():
 # tile 2's sorted share in A, and the four batches drain from B, A, C and B.
 # From a full kept queue even a run of 128 rows, left out one row per cycle,
 # fits in the 296 queued cycles. So the batch in A follows one that keeps 16
-# keys and starts with an empty queue. Expert 0's 16 kept keys then give 64
-# write cycles, which cover their own 16 cycles and a stretch of about 25, but
-# not a run of 124 rows.
+# keys and starts with an empty queue. At CAPACITY 9, the least at which a
+# batch can keep the 576 keys that hold the write rate, the 18 kept keys of
+# experts 0 and 1 give 72 write cycles, far short of the run's 122 rows.
+#
+# Tile 2's keys arrive sorted, so each merge pass takes its first run before
+# its second and writes SRAM A from its second row to its last with no pause.
+# Its 20 keys of expert 0 fill the rows up to that pause, so that a block
+# takes the last key's expert only if the tile follows the writes themselves.
 SRAM_SIZES = (4096, 2048, 4096, 4096)
+SRAM_HEAD = 20
+SRAM_TAIL = 4
 
 
 def sram_batch(rng, size, light):
-    """Tile 2's share all expert 0 below 16 keys of high priority in each other tile
+    """Tile 2's share a run of expert 1 below 16 keys of high priority in each other tile
 
-    A light batch has only expert 0, so that it keeps 16 keys and the next
-    batch starts with an empty kept queue. The other batches fill the other
-    tiles with experts 1 to 63.
+    A light batch at CAPACITY 16 has only expert 0, tile 2's share all of it
+    at low priority, so that it keeps 16 keys and the next batch starts with
+    an empty kept queue. The other batches run at CAPACITY 9. Tile 2 holds
+    SRAM_HEAD keys of expert 0 before its run and SRAM_TAIL keys of expert 63
+    after it, and the other tiles fill with experts 2 to 63.
     """
     share = size // TILES
-    fill = [0] if light else list(range(1, EXPERTS))
     shares = []
     for tile in range(TILES):
-        if tile == 2:
-            named = [(0, share) + DROPPED_LOW]
+        if light:
+            fill = [0]
+            named = [(0, share) + DROPPED_LOW] if tile == 2 else [(0, 16) + DROPPED_HIGH]
         else:
-            named = [(0, 16) + DROPPED_HIGH]
-        shares.append(named_share(rng, named, fill, share))
-    return Batch(interleave(shares), 16)
+            fill = list(range(2, EXPERTS))
+            if tile == 2:
+                named = [(0, SRAM_HEAD) + DROPPED_HIGH, (1, share - SRAM_HEAD - SRAM_TAIL) + DROPPED_LOW,
+                         (EXPERTS - 1, SRAM_TAIL) + DROPPED_HIGH]
+            else:
+                named = [(1, 16) + DROPPED_HIGH]
+        keys = named_share(rng, named, fill, share)
+        if tile == 2 and not light:
+            # Send tile 2's keys in sorted order, so that each merge pass takes the first run before the second
+            keys.sort(key=internal_form)
+        shares.append(keys)
+    return Batch(interleave(shares), 16 if light else 9)
 
 
 def sram_batches():
@@ -671,9 +689,10 @@ def case_dropped_runs():
     batches += sram_batches()
     return ("runs of dropped keys, four batches of 4,096 keys for each layout, at CAPACITY 16 unless named (%s). "
             "Then eight draws of three queued batches at CAPACITY 4 for the drain part: 256 keys whose tile 2 share "
-            "ends on a row left out by rank, then 16 keys, then 64, 32 or 48 keys. Then case f at CAPACITY 16: "
-            "batches of 4,096, 2,048, 4,096 and 4,096 keys with tile 2 all expert 0, so that tile 2 drains SRAM B, "
-            "A, C and B, the first batch keeping only 16 keys" % names), batches
+            "ends on a row left out by rank, then 16 keys, then 64, 32 or 48 keys. Then case f: batches of 4,096, "
+            "2,048, 4,096 and 4,096 keys that tile 2 drains from SRAM B, A, C and B, the first at CAPACITY 16 with "
+            "only expert 0, the others at CAPACITY 9 with tile 2's share sorted, 20 keys of expert 0, a run of "
+            "expert 1 left out and 4 keys of expert 63"% names), batches
 
 
 def case_status_reset():

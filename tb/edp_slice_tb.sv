@@ -1682,7 +1682,7 @@ module edp_slice_tb;
       "c, tiles 0, 1 and 2 all expert 20, 21 and 22",
       "d, every expert full at CAPACITY 9 with its surplus in all four tiles",
       "e, tiles 0, 1 and 2 all expert 63",
-      "f, tile 2 all expert 0 from SRAM B, A, C and B"
+      "f, tile 2 a run of expert 1 from SRAM B, A, C and B"
     };
     int first;
     latency_min = 32;

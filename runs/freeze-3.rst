@@ -88,5 +88,5 @@ The tile parts draw with ``$urandom``, so the gate-level runs of the bench
 see other draws than the RTL runs. The skip check accepts any number of
 left-out keys of the skipped expert once a skip was raised in the batch, so
 a tile that went on leaving keys out after the skip fell would pass it.
-Coverage and mutants ran with the layout's sign-off, in runs tile-signoff-9
-and top-signoff-13.
+Coverage and mutants ran with the layout's sign-off, in runs tile-signoff-13
+and top-signoff-16.

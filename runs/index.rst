@@ -121,6 +121,9 @@ tile-route-7     tile      route         +45.8      0          +12.2     0      
 tile-signoff-9   tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
 tile-signoff-10  tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
 tile-signoff-11  tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
+tile-signoff-12  tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
+tile-signoff-13  tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
+tile-signoff-14  tile      sign-off      +45.8      0          +12.2     none         0      27,855  tile-route-7
 top-route-23     top       placement     +55.2      0          +16.3     not routed   none   28,986  top-route-23
 top-route-23     top       global route  +73.2      0          -4.4      0            none   none    top-route-23
 top-route-23     top       final         +20.6      0          +4.5      0            0      37,517  top-route-23
@@ -129,6 +132,8 @@ top-signoff-13   top       sign-off      +21.1      0          +8.2      none   
 top-signoff-14   top       sign-off      +21.1      0          +8.2      none         0      37,517  top-route-23
 flat-timing-11   both      flat timing   +21.4      0          +8.2      none         none   none    top-route-23
 views-3          both      views         +21.1      0          +8.2      none         none   none    top-route-23
+top-signoff-15   top       sign-off      not kept   not kept   not kept  none         none   37,517  top-route-23
+top-signoff-16   top       sign-off      +21.1      0          +8.2      none         0      37,517  top-route-23
 ===============  ========  ============  =========  =========  ========  ===========  =====  ======  ===============
 
 Cells count every standard cell of the level, taps and buffers included, and
@@ -288,4 +293,7 @@ global route and final rows include that extra hold, and its hold ECO row is
 the stage's own timing with the test pins held. Run top-signoff-13 gives
 SIGNOFF OPEN with the ``tool:`` IR row alone open, and top-signoff-14, with
 ``--release``, fails on that row. Runs flat-timing-11 and views-3 time the
-slice flat and load its hand-off views.
+slice flat and load its hand-off views. After case f joined the bench, runs
+tile-signoff-12 to tile-signoff-14 and top-signoff-16 judged the same
+layouts again. Run top-signoff-15 read the tile's folder while a tile run
+had emptied it and judged nothing.

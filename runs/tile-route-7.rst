@@ -109,6 +109,11 @@ against the figures just written too::
 
     SIGNOFF PASS edp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Case f of run ``dropped_runs`` came after them (run top-route-23). Run
+tile-signoff-12 is the whole run on the bench of commit eb55a92, and run
+tile-signoff-13 on that of commit e9d75d1, each SIGNOFF PASS with 28 checks
+and the same figures. Run tile-signoff-14 is the last with ``--release``.
+
 =================================  ===============  ===============
 Figure                             tile-route-5     tile-route-7
 =================================  ===============  ===============

@@ -7,7 +7,8 @@ run on the same RTL beforehand). It took 60 minutes through the timing ECO's
 route of the whole die, the hold ECO and the final stage. Run top-signoff-13
 is the sign-off command's run on it with ``--record`` (11 threads, 19
 minutes), run top-signoff-14 the same with ``--release``, and run
-flat-timing-11 the project's flat timing of both levels.
+flat-timing-11 the project's flat timing of both levels. Runs
+top-signoff-15 and top-signoff-16 came after the bench changes below.
 
 Cause and fix
 -------------
@@ -99,8 +100,30 @@ Skew over every flop, clk           69.1 ps          46.9 ps
 Insertion, clk pin to any flop      474.6 ps         447.5 ps
 Power, workload                     117.2 mW         115.7 mW
 Hold buffers                        5.56%, 4,609     6.33%, 5,232
-Mutants, all and control            96.7%, 80%       96.7%, 85%
+Mutants, all and control            96.7%, 80%       96.7%, 90%
 ==================================  ===============  ===============
+
+Two survivors of the mutant run showed behaviour that the specification
+states, a tile 2 whose expert blocks never marked a block of SRAM A, or
+loaded one register on idle cycles instead of on writes. Cases a to e never
+drain a tile from SRAM A, so case f of run ``dropped_runs`` now does (commits
+eb55a92 and e9d75d1, ``doc/verification.rst``), and both mutants fail it
+(982.0 beats per 1,000 cycles). Run top-signoff-15, started beside the
+tile's own sign-off run, read the tile's folder while that run had emptied
+it. Its levels check failed, and its power and IR checks counted the spine
+alone (23.1 mW), so the IR check passed. It judged nothing and is kept only
+as a warning: the top's run must not share the machine with a tile run that
+writes the tile's sign-off folder. Run top-signoff-16, alone on that folder,
+is the verdict on the bench of commit e9d75d1::
+
+    OPEN  ir           0 of 2 items passed, 550 s
+            fail drop/VDD: 3.2513 % (at most 2), 22.8 mV at u_tile_3 (181.456, 90.99) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF OPEN edp_slice (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, record
+
+Its mutant run catches 96.7% of all mutants and 90% of the control ones,
+and leaves the run fetch's ``full_a`` and the status crossings' ``flag_seen``,
+which the README's known weaknesses argue.
 
 Run views-3 is ``make views`` on this build, and ``scripts/load_views.sh``
 loaded the views as an integrator would. Every mode and corner timed from

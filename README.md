@@ -13,12 +13,13 @@ mirrored pairs around a flat spine in the top `edp_slice`.
 The design is built from the RTL freeze of commit 56be214 and signed off as
 far as the sign-off command can serve it. The tile partition `edp_tile`
 gives SIGNOFF PASS on its own, with `--release` too (runs tile-route-7,
-tile-signoff-10 and tile-signoff-11). The top `edp_slice` (run
+tile-signoff-13 and tile-signoff-14). The top `edp_slice` (run
 top-route-23) gives SIGNOFF OPEN with 29 checks passing and only IR drop
-open (run top-signoff-13). That check draws each tile's current at the
+open (run top-signoff-16). That check draws each tile's current at the
 middle of its supply pins, so it stands as a `tool:` row in
 `signoff/pending`, the project's flat drop check stands in for it, and the
-top fails `signoff run --release` on it alone (run top-signoff-14). Every
+top fails `signoff run --release` on it alone (run top-signoff-14, on the
+bench before its case f). Every
 project check passes on this build. `make views` builds the hand-off views
 for chip integration, and the integration notes in `doc/integration.rst`
 give what the views do not say.
@@ -76,10 +77,10 @@ levels were laid out again from synthesis on it.
 | STATUS during a clk reset, after a ring reset | stale sample or 0x0000 | 0x0004, and the clk domain's sample | freeze-2, status_reset |
 | Tile cells after synthesis | 21,883 | 24,203 | tile-route-7 |
 | Tile utilization, routed | 56.7% | 57.4% | tile-route-7 |
-| Tile setup and hold, sign-off | +1.5 ps, +2.3 ps | +45.8 ps, +12.2 ps | tile-signoff-10 |
+| Tile setup and hold, sign-off | +1.5 ps, +2.3 ps | +45.8 ps, +12.2 ps | tile-signoff-13 |
 | Tile hold buffers | 7.90%, 4,091 | 2.85%, 1,513 | tile-route-7 |
 | Slice cells after synthesis | 26,162 | 26,341 | top-route-23 |
-| Top setup and hold, sign-off | +65.4 ps, +5.8 ps | +21.1 ps, +8.2 ps | top-signoff-13 |
+| Top setup and hold, sign-off | +65.4 ps, +5.8 ps | +21.1 ps, +8.2 ps | top-signoff-16 |
 | Flat hold at FF, func and shift | +2.3 ps | +8.2 ps in both | flat-timing-11 |
 | Static drop, flat check, VDD and VSS | 1.99%, 2.48% | 1.86%, 2.36% | top-route-23 |
 | Skew over every flop, clk | 79.8 ps | 46.9 ps | flat-timing-11 |
@@ -98,27 +99,27 @@ report, a review or a failing test, named in its commit.
 ## Status
 
 Each row names the run behind its figure. The tile's rows come from run
-tile-route-7 and its sign-off tile-signoff-10, the slice's from run
-top-route-23 and its sign-off top-signoff-13, all on the RTL freeze of
+tile-route-7 and its sign-off tile-signoff-13, the slice's from run
+top-route-23 and its sign-off top-signoff-16, all on the RTL freeze of
 commit 56be214. All timing has scan flops, 5% derates and 27 ps of setup
 uncertainty, with the clock trees propagated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench, both levels | every run passes | 12 of 12 runs pass at each level, at RTL and gate level | tile-signoff-10, top-signoff-13 |
+| Bench, both levels | every run passes | 12 of 12 runs pass at each level, at RTL and gate level | tile-signoff-13, top-signoff-16 |
 | Row beats per 1,000 cycles | at least 1,000 | 1,000, and 1,000.0 in every dropped_runs case | freeze-3, workload and dropped_runs runs |
-| Sort cycles, 4,096 keys | at most 2,304 at W = 4 | 1,946 | tile-signoff-10, sort_time run |
-| Mutants caught, slice | 85% and 70% of control | 96.7% and 85% | top-signoff-13 |
-| Mutants caught, tile | 85% and 70% of control | 96.7% and 95% | tile-signoff-10 |
-| Line and branch coverage, slice | 90% each | 100% and 99.8% | top-signoff-13 |
-| Line and branch coverage, tile | 90% each | 100% and 100% | tile-signoff-10 |
+| Sort cycles, 4,096 keys | at most 2,304 at W = 4 | 1,946 | tile-signoff-13, sort_time run |
+| Mutants caught, slice | 85% and 70% of control | 96.7% and 90% | top-signoff-16 |
+| Mutants caught, tile | 85% and 70% of control | 96.7% and 95% | tile-signoff-13 |
+| Line and branch coverage, slice | 90% each | 100% and 99.8% | top-signoff-16 |
+| Line and branch coverage, tile | 90% each | 100% and 100% | tile-signoff-13 |
 | Tile cells | about 22,000 planned | 24,203 after synthesis | tile-route-7 |
 | Spine cells | about 15,000 planned, 30,000 ceiling | 26,341 after synthesis | top-route-23 |
-| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 with `--release` | tile-signoff-10, tile-signoff-11 |
-| Tile setup and hold, sign-off extraction | 0 ps or better | +45.8 ps at SS, +12.2 ps hold at FF | tile-signoff-10 |
-| Tile static IR drop, sign-off | 1% | 0.20% VDD, 0.22% VSS | tile-signoff-10 |
+| Tile sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 29 with `--release` | tile-signoff-13, tile-signoff-14 |
+| Tile setup and hold, sign-off extraction | 0 ps or better | +45.8 ps at SS, +12.2 ps hold at FF | tile-signoff-13 |
+| Tile static IR drop, sign-off | 1% | 0.20% VDD, 0.22% VSS | tile-signoff-13 |
 | Tile static drop at default activity | 1% | 0.44% VDD, 0.49% VSS | tile-route-7, `scripts/flat_ir.tcl` |
-| Tile power, workload | none set | 23.1 mW (estimate, the SRAMs from their abstract) | tile-signoff-10 |
+| Tile power, workload | none set | 23.1 mW (estimate, the SRAMs from their abstract) | tile-signoff-13 |
 | Tile utilization | 53%, within 5 points | 54.3% placed, 57.4% routed | tile-route-7, `scripts/check_floorplan.tcl` |
 | Tile clock arrival at SS | 250 ps target | 211.0 ps mean over its registers, spread 35.8 ps | tile-route-7, `scripts/tile_clock.tcl` |
 | Channel between tiles | at most 10 um | 8.31 um | top-route-23, `scripts/check_floorplan.tcl` |
@@ -126,10 +127,10 @@ uncertainty, with the clock trees propagated.
 | Hold buffers, tile | under 8% of cell area | 2.85%, 1,513 buffers | tile-route-7, `scripts/check_cells.tcl` |
 | Hold buffers, top | under 8% of cell area | 6.33%, 5,232 buffers | top-route-23, `scripts/check_cells.tcl` |
 | Top detailed-route violations | 0 | 0 after the route, 0 after the timing ECO's route; the hold ECO moves no wire | top-route-23 |
-| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`); `--release` fails on it | top-signoff-13, top-signoff-14 |
-| Top setup and hold, sign-off extraction | 0 ps or better | +21.1 ps setup, +8.2 ps hold at FF | top-signoff-13 |
-| Top slew | 0.32 ns | 0 pins over, worst 0.267 ns at SS | top-signoff-13 |
-| Top static IR drop, sign-off | 2% | 3.25% VDD, 3.87% VSS (`tool:` row) | top-signoff-13 |
+| Top sign-off command | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, open `ir` (`tool:`); `--release` fails on it | top-signoff-16, top-signoff-14 |
+| Top setup and hold, sign-off extraction | 0 ps or better | +21.1 ps setup, +8.2 ps hold at FF | top-signoff-16 |
+| Top slew | 0.32 ns | 0 pins over, worst 0.267 ns at SS | top-signoff-16 |
+| Top static IR drop, sign-off | 2% | 3.25% VDD, 3.87% VSS (`tool:` row) | top-signoff-16 |
 | Top static drop, feed pads to tile pins | 2% | 1.42% VDD, 1.87% VSS | top-route-23, `scripts/flat_ir.tcl` |
 | Static IR drop, flat | 3% | 1.86% VDD, 2.36% VSS | top-route-23, `scripts/flat_ir.tcl` |
 | Flat setup at SS, func | 0 ps or better | +21.4 ps | flat-timing-11 |
@@ -153,7 +154,7 @@ and `make top`, the sign-off command at each level with and without
 
 - The sign-off command's IR check draws each tile's power at the middle of
   its supply pins, so the top's share reads 3.25% VDD, 3.87% VSS against 2%
-  (run top-signoff-13). The project's flat check, which draws the tile's
+  (run top-signoff-16). The project's flat check, which draws the tile's
   current along its pins by the tile's own power map, reads 1.42% VDD,
   1.87% VSS. This stands as a `tool:` row in `signoff/pending`, and the top
   fails `signoff run --release` on it.
@@ -161,17 +162,15 @@ and `make top`, the sign-off command at each level with and without
   check's 5-point band around 53%. The expert blocks take 1,649 cells, and
   the tile keeps its planned outline so that the top's floorplan stands.
 - The mutant runs pass their bars but leave survivors that no test from
-  the ports can see (run freeze-2 gives each argument). `full_a` stuck at 0
-  in the tile's run fetch only lets it read a few rows sooner, and
-  `read_issue` stuck at 1 in a memory port adds idle SRAM reads, as the
-  specification's tile section argues. A status crossing's `flag_seen`
-  stuck at either value changes nothing in simulation, where the flag and
-  the toggle cross together. Tile 2's expert blocks of SRAM A losing their
-  row order cost at most about 128 cycles in a batch against 296 cycles of
-  queued writes, and block 40's clear decoded wrongly costs one stop of
-  about 8 cycles. The tile's ring node losing the reset of `served_valid`
-  and the pass sequencer's `state == STATE_MERGE` stuck at 1 change no
-  output in normal operation.
+  the ports can see (runs freeze-2 and top-route-23 give each argument).
+  `full_a` stuck at 0 in the tile's run fetch only lets it read a few rows
+  sooner, as the specification's tile section argues. A status crossing's
+  `flag_seen` stuck at either value changes nothing in simulation, where
+  the flag and the toggle cross together. Block 40's clear in the expert
+  blocks decoded wrongly costs one stop of about 8 cycles. The tile's ring
+  node losing the reset of `served_valid` changes no output in normal
+  operation. Case f of run dropped_runs is the only layout that drains a
+  tile from SRAM A, and it does so for tile 2 in one batch.
 - The write-rate bound over every batch that keeps at least 576 keys rests
   on the specification's derivation and on the bench's layouts, not on a
   proof over all inputs.

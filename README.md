@@ -19,10 +19,9 @@ open (run top-signoff-16). That check draws each tile's current at the
 middle of its supply pins, so it stands as a `tool:` row in
 `signoff/pending`, the project's flat drop check stands in for it, and the
 top fails `signoff run --release` on it alone (run top-signoff-14, on the
-bench before its case f). Every
-project check passes on this build. `make views` builds the hand-off views
-for chip integration, and the integration notes in `doc/integration.rst`
-give what the views do not say.
+bench before its case f). Every project check passes on this build. `make
+views` builds the hand-off views for chip integration, and the integration
+notes in `doc/integration.rst` give what the views do not say.
 
 ## Release 1.0
 
@@ -89,8 +88,8 @@ levels were laid out again from synthesis on it.
 
 The RTL is frozen at commit 56be214, the last commit that changed `rtl/`.
 It replaces the freeze at commit 6c657e6 and mends the tile drain's jump,
-which could pass rows of a batch two behind the reads and ranked keys too
-low after it (design review DR-35 and DR-36). The drain parts of the bench
+which could pass unread rows of a later batch, and the drain's ranks, which
+came out too low after a jump (design review DR-35 and DR-36). The drain parts of the bench
 run dropped_runs fail on the old freeze and pass on the new one (run
 freeze-3). The design was laid out again from synthesis, so no ECO script
 or metal change belongs to it. A later RTL change needs a reason from a
@@ -220,8 +219,8 @@ checks on both levels, the reference model's self-test, the four-state
 reset check, the tile flow through placement with its early sign-off and
 the floorplan check (which must also fail on a turned SRAM and on each kind
 of shape planted past the die's edge), and the top's synthesis with its
-early sign-off. On commit 31998b5 it passed in 9 minutes in a fresh clone
-with an empty home folder, while the top's routing shared the machine.
+early sign-off. On commit 4a70fd6 it passed in 9 minutes in a fresh clone
+with an empty home folder, while the tile's sign-off shared the machine.
 
 ## Building
 
